@@ -1,0 +1,18 @@
+module ccl_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  // no reset, so the chain only ever carries the foreign signal
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    second_stage <= first_stage;
+  end
+
+  assign q = second_stage;
+
+endmodule
