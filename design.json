@@ -81,7 +81,8 @@
       "+test=overflow",
       "+test=fences",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=backpressure +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -142,6 +142,7 @@ module ccl_back
     .request_parent(union_parent),
     .request_stats(union_stats),
     .return_entry(return_entry),
+    .forget(resolve_active),
     .idle(union_idle)
   );
 

@@ -14,6 +14,7 @@ module ccl_union_engine (
   output logic [10:0] request_parent,
   output logic [64:0] request_stats,
   input  logic [75:0] return_entry,
+  input  logic        forget,
 
   output logic        idle
 );
@@ -69,7 +70,6 @@ module ccl_union_engine (
 
   // statistics moved at a link
   logic        fold_wanted;
-  logic        fold_queued;
   logic [10:0] move_label;
 
   logic [10:0] returned_parent;
@@ -87,9 +87,17 @@ module ccl_union_engine (
   logic        need_to;
   logic        pair_finished;
   logic        pair_closing;
+  logic        move_free;
+  logic [10:0] current_from_next;
+  logic [10:0] current_to_next;
+  logic        from_below;
+  logic        same_current;
   logic [1:0]  pair_count;
   logic        pair_taken;
   logic        next_valid;
+  logic        to_known;
+  logic        known_valid;
+  logic [10:0] known_root;
   logic [10:0] next_from;
   logic [10:0] next_to;
 
@@ -129,17 +137,43 @@ module ccl_union_engine (
   assign chase_from = return_from && !root_from;
   assign chase_to = return_to && !root_to;
 
-  assign low_root = (current_from < current_to) ? current_from : current_to;
-  assign high_root = (current_from < current_to) ? current_to : current_from;
+  assign low_root = from_below ? current_from : current_to;
+  assign high_root = from_below ? current_to : current_from;
   assign roots_known = pair_active && done_from && done_to;
-  assign same_root = (current_from == current_to);
+  assign same_root = same_current;
+
+  // the order of the two current labels is kept in flops, off the request choice
+  always_comb begin
+    current_from_next = current_from;
+    current_to_next = current_to;
+    if (chase_from) begin
+      current_from_next = returned_parent;
+    end
+    if (chase_to) begin
+      current_to_next = returned_parent;
+    end
+    if (taken[SOURCE_PAIR]) begin
+      current_from_next = next_from;
+      current_to_next = next_to;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    current_from <= current_from_next;
+    current_to <= current_to_next;
+    from_below <= (current_from_next < current_to_next);
+    same_current <= (current_from_next == current_to_next);
+  end
   assign need_from = (first_parent_from != start_from) && (first_parent_from != low_root) && !sent_from;
   assign need_to = (first_parent_to != start_to) && (first_parent_to != low_root) && !sent_to;
   assign pair_finished = roots_known && (linked || same_root) && !need_from && !need_to;
 
   // the next pair may start in the cycle its predecessor's link is queued, behind it
-  assign pair_closing = roots_known && !need_from && !need_to
-                        && (linked || same_root || (!fold_wanted && !fold_queued));
+  assign pair_closing = roots_known && !need_from && !need_to && (linked || same_root || move_free);
+
+  // a link waits while the move of an earlier link is still to be queued, because its own
+  // return would overwrite the moved statistics before the bank takes them
+  assign move_free = !fold_wanted && !(flight_valid && flight_link);
 
   // request sources, in priority order
   // a link is queued ahead of the next pair's reads, so they see it. The move of the old
@@ -164,7 +198,7 @@ module ccl_union_engine (
     source_label[SOURCE_FOLD] = move_label;
     source_op[SOURCE_FOLD] = OP_FOLD;
 
-    wanted[SOURCE_LINK] = roots_known && !same_root && !linked && !fold_wanted && !fold_queued;
+    wanted[SOURCE_LINK] = roots_known && !same_root && !linked && move_free;
     source_label[SOURCE_LINK] = high_root;
     source_op[SOURCE_LINK] = OP_LINK;
 
@@ -180,7 +214,7 @@ module ccl_union_engine (
     source_label[SOURCE_PAIR] = next_from;
     source_op[SOURCE_PAIR] = OP_READ;
 
-    wanted[SOURCE_PAIR_TO] = wanted[SOURCE_PAIR];
+    wanted[SOURCE_PAIR_TO] = wanted[SOURCE_PAIR] && !to_known;
     source_label[SOURCE_PAIR_TO] = next_to;
     source_op[SOURCE_PAIR_TO] = OP_READ;
     source_to[SOURCE_PAIR_TO] = 1'b1;
@@ -257,7 +291,7 @@ module ccl_union_engine (
       taken = upper_pick | lower_pick;
     end
     taken[SOURCE_PAIR] = pair_taken;
-    taken[SOURCE_PAIR_TO] = pair_taken && (pair_count == 2'd0) && (space >= 3'd2);
+    taken[SOURCE_PAIR_TO] = pair_taken && !to_known && (pair_count == 2'd0) && (space >= 3'd2);
   end
 
   // queue
@@ -310,7 +344,6 @@ module ccl_union_engine (
       queued_from <= 1'b0;
       queued_to <= 1'b0;
       fold_wanted <= 1'b0;
-      fold_queued <= 1'b0;
     end else begin
       if (return_from && first_from) begin
         first_parent_from <= returned_parent;
@@ -326,14 +359,8 @@ module ccl_union_engine (
       if (root_to) begin
         done_to <= 1'b1;
       end
-      if (chase_from) begin
-        current_from <= returned_parent;
-      end
-      if (chase_to) begin
-        current_to <= returned_parent;
-      end
       queued_from <= wanted[SOURCE_FROM] && !taken[SOURCE_FROM];
-      queued_to <= (wanted[SOURCE_TO] && !taken[SOURCE_TO]) || (taken[SOURCE_PAIR] && !taken[SOURCE_PAIR_TO]);
+      queued_to <= (wanted[SOURCE_TO] && !taken[SOURCE_TO]) || (taken[SOURCE_PAIR] && !to_known && !taken[SOURCE_PAIR_TO]);
 
       if (taken[SOURCE_LINK]) begin
         linked <= 1'b1;
@@ -353,12 +380,6 @@ module ccl_union_engine (
       end else if (taken[SOURCE_FOLD]) begin
         fold_wanted <= 1'b0;
       end
-      if (taken[SOURCE_FOLD]) begin
-        fold_queued <= 1'b1;
-      end else if (accepted && (request_op == OP_FOLD)) begin
-        fold_queued <= 1'b0;
-      end
-
       if (pair_finished) begin
         pair_active <= 1'b0;
       end
@@ -368,12 +389,11 @@ module ccl_union_engine (
         pair_active <= 1'b1;
         start_from <= next_from;
         start_to <= next_to;
-        current_from <= next_from;
-        current_to <= next_to;
         first_from <= 1'b1;
-        first_to <= 1'b1;
+        first_to <= !to_known;
+        first_parent_to <= next_to;
         done_from <= 1'b0;
-        done_to <= 1'b0;
+        done_to <= to_known;
         linked <= 1'b0;
         sent_from <= 1'b0;
         sent_to <= 1'b0;
@@ -388,6 +408,22 @@ module ccl_union_engine (
   end
 
   assign pair_taken = wanted[SOURCE_PAIR] && ({1'b0, pair_count} < space) && (pair_count < 2'd2);
+
+  // last root linked to
+  // the root of the latest link stays a root until a link takes it as the larger root, and
+  // every link refreshes this register, so a pair that joins it needs no read of it
+  assign to_known = known_valid && (next_to == known_root);
+
+  always_ff @(posedge clk) begin
+    if (reset || forget) begin
+      known_valid <= 1'b0;
+    end else if (taken[SOURCE_LINK]) begin
+      known_valid <= 1'b1;
+    end
+    if (taken[SOURCE_LINK]) begin
+      known_root <= low_root;
+    end
+  end
 
   // next pair buffer, so the merge queue sees a ready from a flop
   assign pair_ready = !next_valid;
