@@ -405,6 +405,15 @@ module ccl_tb;
     ring_reset_at_edge = !ring_rst_n;
   end
 
+  // ring reset acts asynchronously, so the ring ports fall before the next ring_clk edge
+  always @(negedge ring_rst_n) begin
+    #(ring_period_ns * 0.1ns);
+    if (!ring_power_on && ring_rst_n === 1'b0) begin
+      if (ring_in_ready !== 1'b0) fail("ring_in_ready not low right after ring_rst_n fell");
+      if (ring_out_valid !== 1'b0) fail("ring_out_valid not low right after ring_rst_n fell");
+    end
+  end
+
   // ring transaction server
   // a request is a run of bytes sent back to back, after which the wanted number of response frames is
   // collected in order
@@ -927,7 +936,7 @@ module ccl_tb;
     ring_ready_percent = 70;
     run_cases('{"shape_u", "shape_spiral", "shape_diagonal", "shape_checkerboard", "shape_edge_pixels",
       "shape_solid", "r1_word_edge", "r1_solid_half", "r3_line_edge", "r3_line_edge_wide", "narrow_w1",
-      "narrow_w2", "narrow_w3", "tiny_single_beat"});
+      "narrow_w2", "narrow_w3", "tiny_single_beat", "random_dense", "resolve_window"});
   endtask
 
   task automatic test_workload();
@@ -1225,7 +1234,7 @@ module ccl_tb;
     desc_stall_max = 300;
     ring_ready_percent = 50;
     run_cases('{"shape_spiral", "shape_checkerboard", "shape_diagonal", "shape_edge_pixels", "r1_word_edge",
-      "r1_solid_half", "r6_extra_tuser", "r6_back_to_back", "overflow_dots"});
+      "r1_solid_half", "r6_extra_tuser", "r6_back_to_back", "overflow_dots", "random_dense", "resolve_window"});
   endtask
 
   task automatic test_registers();

@@ -242,6 +242,44 @@ def narrow(width):
     return width, 3, beats_of(mask, width) * 2
 
 
+# dense planes
+
+def case_random_dense():
+    # noise near the percolation density joins many labels into each object, and a height
+    # under 64 keeps the high bits of y equal across the plane
+    rng = np.random.default_rng(91)
+    beats = []
+    for density in (0.5, 0.42, 0.62):
+        mask = (rng.random((64, 128)) < density).astype(np.uint8)
+        beats += beats_of(mask, 2)
+    return 2, 64, beats
+
+
+def fork_gadget(mask, top, join, ends):
+    # labels L, L+1 and L+2 in raster order, where L+1 and L+2 each join L through a bar
+    # that touches them diagonally and then keep growing below it, so both boxes reach
+    # further down than the parent's own pixels
+    mask[top + 1:join, 2] = 1
+    mask[top + 1, 24] = 1
+    mask[top + 2:ends[0] + 1, 25] = 1
+    mask[top + 2, 2:24] = 1
+    mask[top + 4:join, 12] = 1
+    mask[join:ends[1] + 1, 13] = 1
+    mask[join, 2:12] = 1
+
+
+def case_resolve_window():
+    first = blank(64, 1)
+    fork_gadget(first, 0, 10, (28, 20))
+    fork_gadget(first, 32, 38, (62, 50))
+    second = blank(64, 1)
+    fork_gadget(second, 0, 8, (24, 49))
+    third = blank(64, 1)
+    fork_gadget(third, 0, 8, (18, 26))
+    fork_gadget(third, 32, 40, (50, 60))
+    return 1, 64, beats_of(first, 1) + beats_of(second, 1) + beats_of(third, 1)
+
+
 # sustained workload
 
 def road_plane(seed, target_objects):
@@ -384,6 +422,8 @@ CASES = {
     "narrow_w1": lambda: narrow(1),
     "narrow_w2": lambda: narrow(2),
     "narrow_w3": lambda: narrow(3),
+    "random_dense": case_random_dense,
+    "resolve_window": case_resolve_window,
     "workload_road": case_workload_road,
 }
 
