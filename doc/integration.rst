@@ -4,9 +4,8 @@ Integration notes
 Mafikeng-CCL is delivered as one flat hard block, ``ccl``, in ASAP7. It sits between the segmentation
 accelerator, whose mask stream enters at the west edge, and the object consumer at the east edge, with the
 register ring at the south edge. The block contains its 14 SRAM macros, its memory BIST and its scan
-chains, and it needs two clocks, two resets and one supply pair from the SoC. The planned die is 289.3 x
-146.3 um around a core of 285.0 x 142.0 um, and the outline is set again at RTL freeze from the routed
-run.
+chains, and it needs two clocks, two resets and one supply pair from the SoC. The die is 328.32 x
+166.32 um around a core of 324 x 162 um, sized from the first synthesis (about 99,000 cells).
 
 Deliverables
 ------------
@@ -47,7 +46,9 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low and asserted
 asynchronously, and each is released inside the block through its own synchronizer. The clock of a domain
-must run while its reset is asserted, because the flops behind the synchronizer have synchronous resets.
+must run while its reset is asserted, because the flops behind the synchronizer have synchronous resets,
+and each reset must last at least two rising edges of its own clock. At power-on the core outputs are
+defined from the second rising edge of ``clk`` with ``rst_n`` low.
 The two resets may be asserted in any order or alone. The outcome of each is given in the interface
 description.
 
@@ -79,8 +80,9 @@ Test                 north   ``test_mode``, ``scan_en``, ``scan_in[15:0]``,     
 Pins lie on M4 at the west and east edges and on M5 at the north and south edges, within the spans given in
 the floorplan of the specification. The mask inputs go straight into flops at the west edge and
 ``s_mask_tready`` comes straight from a flop, because 730 ps of the period are spent outside the block. The
-descriptor outputs come from the egress skid buffer, and ``ring_in_ready`` and the ``ring_out_*`` outputs
-come from flops of the ring node.
+descriptor outputs come from the egress skid buffer, and the ring outputs come from flops of the ring
+node. ``ring_in_ready`` and ``ring_out_valid`` each pass one AND gate with the node's synchronized reset
+after their flop, so they fall as soon as ``ring_rst_n`` is asserted.
 
 The constraints assume the following drivers and loads at the pins, and the SoC must not drive or load
 them worse.
@@ -111,7 +113,8 @@ Every flop, the collar flops included, is a scan flop. The flops are stitched in
 flops, by location, between ``scan_in[k]`` and ``scan_out[k]``. The ``ring_clk`` flops form a chain of
 their own, and no chain mixes clocks. The ASAP7 scan flop has only an inverted output, so a value is inverted
 at every flop along a chain, and the pattern tool must take the polarity of each position from the chain
-list. ``test_mode`` enables the collar clock gates, which keeps all flops clocked during shift. ``test_mode`` and
+list. ``test_mode`` is ORed into the enable of the collar clock gates, whose SE input is tied low, which keeps
+all flops clocked during shift. In capture the collars therefore select their BIST inputs. ``test_mode`` and
 ``scan_en`` must be held at 0 outside test.
 
 Memory BIST needs no test pins. It is requested and read over the ring, and mask beats offered while it

@@ -31,12 +31,12 @@ Port                Dir   Width Clock        Function
 ``m_desc_tlast``    out   1     ``clk``      1 on the end-of-plane record only
 ``ring_in_data``    in    8     ``ring_clk`` Byte from the upstream node
 ``ring_in_valid``   in    1     ``ring_clk`` Byte valid
-``ring_in_ready``   out   1     ``ring_clk`` Byte accepted, driven from flops, low while the node is in
-                                             reset
+``ring_in_ready``   out   1     ``ring_clk`` Byte accepted, a flop gated by the node's reset, low from the
+                                             assertion of ``ring_rst_n`` until the node leaves reset
 ``ring_out_data``   out   8     ``ring_clk`` Byte to the downstream node
-``ring_out_valid``  out   1     ``ring_clk`` Byte valid
+``ring_out_valid``  out   1     ``ring_clk`` Byte valid, gated like ``ring_in_ready``
 ``ring_out_ready``  in    1     ``ring_clk`` Byte accepted by the downstream node
-``test_mode``       in    1     static       1 in scan, enables the clock gates
+``test_mode``       in    1     static       1 in scan, opens the collar clock gates
 ``scan_en``         in    1     static       Scan shift enable
 ``scan_in``         in    16    ``clk``,     Scan chain inputs
                                 ``ring_clk``
@@ -196,7 +196,8 @@ Addr   Name                   Access Reset   Contents
 0x03   HEIGHT_LOW             RW     0x38    [7:0] shadow height bits 7 to 0
 0x04   HEIGHT_HIGH            RW     0x04    [2:0] shadow height bits 10 to 8
 0x05   COMMIT                 W1     0x00    Write bit 0 = 1 to send the shadow geometry to the core.
-                                             Read: [0] transfer pending, [1] last commit rejected
+                                             Read: [0] commit waiting or transfer pending, [1] last
+                                             commit rejected
 0x06   ACTIVE_WIDTH           RO     0x1E    [4:0] width of the last completed transfer
 0x07   ACTIVE_HEIGHT_LOW      RO     0x38    [7:0] height bits 7 to 0 of the last completed transfer
 0x08   ACTIVE_HEIGHT_HIGH     RO     0x04    [2:0] height bits 10 to 8 of the last completed transfer
@@ -224,7 +225,9 @@ Geometry
 The geometry is written into the shadow registers WIDTH, HEIGHT_LOW and HEIGHT_HIGH, which have no effect
 on the core. Writing 1 to bit 0 of COMMIT checks the shadow values. If the width is not 1 to 30 or the
 height is not 1 to 1080, the commit is rejected, COMMIT bit 1 is set, and nothing is sent. Otherwise
-COMMIT bit 1 is cleared, bit 0 is set, and the shadow geometry crosses to the core as one word. When the
+COMMIT bit 1 is cleared, bit 0 is set, and the shadow values are captured at the write. The captured word
+crosses to the core as soon as no other transfer is in progress, and it goes ahead of a geometry request
+from the core, which it also answers. When the
 transfer completes, bit 0 clears and ACTIVE_WIDTH, ACTIVE_HEIGHT_LOW and ACTIVE_HEIGHT_HIGH show the new
 geometry, which the core then holds for its next plane start. A plane that starts after the new values read
 back from ACTIVE_* uses them.
@@ -244,7 +247,8 @@ Writing 1 to bit 0 of BIST_CONTROL requests BIST, and bit 0 reads 1 while the re
 request clears done and the fail bit at once, and the pass bits when the core takes it. The core lowers
 ``s_mask_tready`` and grants the request when no plane is in progress and the last end-of-plane record has
 been accepted on the descriptor port. A plane whose TUSER beat was accepted before the grant
-runs to its end-of-plane record first. The test then runs March C- on all 14 macros at once, initialises
+runs to its end-of-plane record first, and a stream that stops in mid-plane holds the request off until
+the plane completes or is closed. The test then runs March C- on all 14 macros at once, initialises
 the label table again and sets done, within 4,000 core cycles of the grant. BIST_PASS_TABLE and
 BIST_PASS_LINE then hold one pass bit per macro, BIST_CONTROL bit 3 is set if any macro failed, and
 ``s_mask_tready`` rises again.
@@ -257,30 +261,34 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are independent, and either can be asserted alone in any state. Each domain
 leaves reset a few cycles of its own clock after its pin is released, and no port accepts a transfer while
-the logic behind it is in reset.
+the logic behind it is in reset. A reset must last at least two rising edges of its own clock. At power-on
+the outputs of the core domain are defined from the second rising edge of ``clk`` with ``rst_n`` low.
 
 ============================== =====================================================================
 Reset                          Outcome
 ============================== =====================================================================
 Core reset alone               The pipeline, queues, counters, plane number and table are cleared, and
                                any plane in progress is lost without an end-of-plane record.
-                               ``s_mask_tready`` and ``m_desc_tvalid`` are low, and a record waiting
-                               on the descriptor port is withdrawn. After release the core initialises
-                               the table (256 cycles) and requests the geometry again from the ring
-                               node, which answers with a queued commit if there is one and with
-                               ACTIVE_* otherwise. ``s_mask_tready`` rises when both are done. The
-                               ingress is then waiting, and a beat with TUSER in the first cycle that
-                               ready is high starts plane 0. Ring registers keep their values, and the
+                               ``s_mask_tready`` and ``m_desc_tvalid`` are low, a record waiting on
+                               the descriptor port is withdrawn, and a BIST run in progress is
+                               abandoned. After release the core initialises the table (256 cycles)
+                               and requests the geometry again from the ring node, which answers with
+                               a waiting commit if there is one and with ACTIVE_* otherwise.
+                               ``s_mask_tready`` rises when both are done. The ingress is then
+                               waiting, and a beat with TUSER in the first cycle that ready is high
+                               starts plane 0. Ring registers keep their values, and the
                                status copies show the cleared counters after the next refresh.
 Ring reset alone               All ring registers return to their reset values, including the shadow
-                               and ACTIVE_* geometry. ``ring_in_ready`` is low until the node leaves
-                               reset, and ``ring_out_valid`` is low. Bytes held in the node are lost.
-                               A geometry transfer in progress is either taken by the core with the
-                               word it held or abandoned, and it is not torn. The node then sends the
-                               default geometry as a new transfer, so the core and ACTIVE_* agree. A
-                               plane in progress finishes with the geometry it latched, and the next
-                               plane that starts after the transfer uses the default. A byte offered in the first
-                               cycle that ``ring_in_ready`` is high is accepted as a header.
+                               and ACTIVE_* geometry, and a waiting commit is dropped.
+                               ``ring_in_ready`` and ``ring_out_valid`` fall as soon as ``ring_rst_n``
+                               is asserted and stay low until the node leaves reset. Bytes held in the
+                               node are lost. A geometry transfer in progress is either taken by the
+                               core with the word it held or abandoned, and it is not torn. Once its
+                               acknowledge has fallen, the node sends the default geometry as a new
+                               transfer, so the core and ACTIVE_* agree. A plane in progress finishes
+                               with the geometry it latched, and the next plane that starts after the
+                               transfer uses the default. A byte offered in the first cycle that
+                               ``ring_in_ready`` is high is accepted as a header.
 Both resets                    The core waits for its geometry, which is the default. The ring's
                                status copies read the reset values until the first refresh.
 ============================== =====================================================================
@@ -309,8 +317,12 @@ the outcome or the statement that the order is free.
    * - Shadow register written while a transfer is pending
      - The transfer is not affected. The new value needs a new commit.
    * - COMMIT written while a transfer is pending
-     - The commit waits until the transfer has completed and is then sent. A commit that is still waiting
-       is replaced by a later one. The core ends with the last committed geometry.
+     - The shadow values are captured at the write, wait until the transfer has completed and are then
+       sent. A later commit replaces the waiting word. The core ends with the last committed geometry.
+   * - COMMIT written just after a ring reset
+     - Order free. If the commit is captured before the default transfer starts, it is sent instead of the
+       defaults. Otherwise it follows the defaults. The core ends with the committed geometry in both
+       cases.
    * - COMMIT with a geometry out of range
      - Rejected, COMMIT bit 1 set, core and ACTIVE_* unchanged.
    * - Ring reset during a geometry transfer
@@ -320,15 +332,17 @@ the outcome or the statement that the order is free.
      - The core takes the transfer after its reset. Its request for the geometry may bring a second
        transfer of the same values.
    * - BIST request while a plane is in progress
-     - The plane and its end-of-plane record finish first, then BIST runs.
+     - The plane and its end-of-plane record finish first, then BIST runs. A plane that stops in
+       mid-stream holds BIST off until it completes or is closed by TUSER.
    * - BIST request and a TUSER beat at about the same time
      - Order free. Either the plane runs first and BIST follows its end-of-plane record, or BIST runs first
        and the beat waits until ready rises after done. The plane's records are the same in both
        cases.
-   * - BIST request while BIST is pending or running
+   * - BIST request written while BIST is pending or running
      - The request is kept, and one further test runs after the current one has ended.
    * - Core reset during BIST
-     - The test is abandoned, and BIST_CONTROL shows neither running nor done after the next refresh. The
+     - The test is abandoned, and the collars return to the function within two cycles. BIST_CONTROL
+       shows neither running nor done after the next refresh. The
        table is initialised as after any core reset. If the ring had not yet seen the request taken,
        the core takes it again after the reset and the test runs from the start.
    * - Ring reset during BIST

@@ -5,7 +5,7 @@ Mafikeng-CCL is the connected-component labeling engine of an automotive vision 
 mask planes of up to 1920 x 1080 pixels in raster order and, in one pass over each plane, gives every
 8-connected object one descriptor with its label, pixel count and bounding box. An end-of-plane record
 follows the descriptors of each plane. The block is a single flat level in ASAP7 with 14 SRAM macros and
-about 50,000 cells, timed at 891 MHz at the slow corner (SS, 0.63 V, 100 C).
+about 99,000 cells, timed at 891 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 The core is a linear array of 32 processing elements (PEs), one for each column of a 32-pixel word. Each
 PE exchanges the previous line's labels with its neighbours, and a label spreads along the array through
@@ -39,35 +39,40 @@ The mask stream enters at the west edge and the descriptors leave at the east ed
 front end labels pixels at one 32-pixel word per cycle, and the back end joins labels and collects their
 statistics.
 
-=============== ========================================================================= ===============
-Unit            Function                                                                  Storage
-=============== ========================================================================= ===============
-Ingress         Input registers and skid buffer, beat to two words, word, line and plane   flops
-                counters, stream checks, admission by credit
-Line memory     Previous line, 64 words of 32 x (11-bit label + foreground bit)           LM0 to LM5
-PE row          Neighbour window, run boundaries, touching minimum, fresh-label offsets,   flops
-                run statistics
-Segmented bus   Segmented minimum across the 32 PEs and the carry register                flops
-Merge queue     Compaction of merge pairs and folds into two FIFOs, credit return,         flops
-                combining of folds to one label
-Label table     Parent, count and box of 2,048 labels in eight banks, initialisation       TB0 to TB7
-                sweep
-Union engine    Find, link of the larger root under the smaller, move of statistics at     flops
-                the link, compression of the pair's labels
-Resolve         Descending walk over the table, fold into parent, emission of roots,       flops
-                clearing of entries
-Egress          Descriptor and end-of-plane formatting, output skid buffer                flops
-Ring node       Byte-wide daisy-chain node on ``ring_clk``, register map, crossings        flops,
-                                                                                           synchronizers
-Memory BIST     March C- on all 14 macros through collars on the macro pins                flops
-=============== ========================================================================= ===============
+================= ======================================================================= ===============
+Unit              Function                                                                Storage
+================= ======================================================================= ===============
+Ingress           Input flops and skid buffer, beat to two words, word, line and plane    flops
+                  counters, stream checks, error flags, plane number
+Admission         Admission register, line memory read ahead, narrow-plane hold, credit   flops
+                  bounds and free counts
+Line memory       Previous line, 64 words of 32 x (11-bit label + foreground bit)         LM0 to LM5
+PE row            Neighbour window, run boundaries, touching minimum, fresh-label ranks   flops
+Segmented bus     Segmented minimum across the 32 PEs, run-end value spread back          flops
+Carry stage       Carry, fresh-label base, saturation at 2,048 labels, overflow           flops
+Broadcast         Final label per PE, pair validity, line memory write                    flops
+Event compactor   Merge pairs and folds packed into lanes, return of unused credits       flops
+Merge queue       FIFO of merge pairs for the union engine, credit return                 flops
+Fold queue        FIFO of folds with combining into the tail entry, credit return         flops
+Label table       Parent, count and box of 2,048 labels in eight banks, two request       TB0 to TB7
+                  ports, initialisation sweep
+Union engine      Find, link of the larger root under the smaller, move of statistics at  flops
+                  the link, compression of the pair's labels
+Resolve           Descending walk over the table, fold into parent, emission of roots,    flops
+                  clearing of entries
+Egress            Descriptor and end-of-plane formatting, output skid buffer              flops
+Ring node         Byte-wide daisy-chain node on ``ring_clk``, register map                flops
+Crossings         Geometry and configuration link, status link                            flops,
+                                                                                          synchronizers
+Memory BIST       March C- on all 14 macros through collars on the macro pins             flops
+================= ======================================================================= ===============
 
-The front end (ingress, line memory, PE row, segmented bus, carry and broadcast stages, credit counters)
-is ``ccl_front``. The back end (merge queue, label table, union engine, resolve, egress) is ``ccl_back``.
-``ccl_top`` holds the reset synchronizers, the ring node, the clock-domain crossings, the BIST controller
-and the sequencing of initialisation, configuration and BIST. SRAMs, clock gates and synchronizers are
-instantiated only through the wrappers ``ccl_table_ram``, ``ccl_line_ram``, ``ccl_clock_gate``,
-``ccl_sync`` and ``ccl_reset_sync``.
+The front end (ingress, admission, line memory, PE row, segmented bus, carry stage, broadcast, event
+compactor) is ``ccl_front``. The back end (merge and fold queues, label table, union engine, resolve,
+egress) is ``ccl_back``. ``ccl_top`` holds the reset synchronizers, the ring node, the clock-domain
+crossings, the BIST controller and the sequencing of initialisation, configuration and BIST. SRAMs, clock
+gates and synchronizers are instantiated only through the wrappers ``ccl_table_ram``, ``ccl_line_ram``,
+``ccl_clock_gate``, ``ccl_sync`` and ``ccl_reset_sync``.
 
 Memories
 --------
@@ -133,72 +138,101 @@ plane edges therefore never join across a line end.
 Front-end pipeline
 ------------------
 
-The line memory read runs one word ahead of the PE row. When word ``w`` enters the ingress word register,
-the previous line's word ``w + 1`` is read. The right neighbour (column ``32w + 32``) is then present
-without a second read port. The read slot of the last word of a line fetches word 0 for the next line,
-so a line costs exactly its word count.
+Beats enter through input flops and a skid buffer of four beats. The word register splits each beat into
+its two words, or gives a background word where a short line is padded, and holds the word index, the line
+and the first and last flags. The line memory read runs one word ahead of the PE row. As word ``w`` enters
+the admission register, the previous line's word ``w + 1`` is read, and word ``w`` is kept from the read
+before it. The right neighbour (column ``32w + 32``) is then present without a second read port. The read
+slot of the last word of a line fetches word 0 for the next line, so a line costs exactly its word count.
 
-============ ========================================================================================
-Stage        Work
-============ ========================================================================================
-Admission    Word register, previous-line words ``w`` and ``w + 1`` present, credit bounds, admission
-             when both credit counts cover them
-1            Neighbour window per PE, run boundaries, touching minimum, merge slots per position
-2 to 4       Segmented minimum across the word in log depth (distances 1 and 2, 4 and 8, 16), run end
-             value spread back across each run
-5            Runs that need a fresh label and their rank in the word
-6 (carry)    Carry against the first run's in-word minimum (11-bit compare and select), fresh-label
-             base and overflow
-7            Final label per PE, line memory write, merge pairs and fold flags
-8            Compaction distances, return of unused credits
-9            Merge pairs and folds in lanes 0 upwards, handed to the back end
-============ ========================================================================================
+In the table, cycle ``a`` is the cycle in which the word is held in the admission register.
+
+=========== ======= =====================================================================================
+Stage       Cycle   Work
+=========== ======= =====================================================================================
+Admission   a       Previous-line words ``w`` and ``w + 1`` and column -1, with line 0 and column -1 of the
+                    first word taken as background, both credit bounds, admission when both free counts
+                    cover them
+1           a       Minimum per PE over the previous line's columns ``i - 1`` to ``i + 1`` (12-bit key,
+                    bit 11 set for none), run starts and ends, one merge slot per position and slots for
+                    columns -1 and 32
+2           a + 1   Segmented minimum across the word, distances 1 and 2
+3           a + 2   Distances 4 and 8
+4           a + 3   Distance 16, run-end value copied back across each run
+5           a + 4   First-run mask, runs that need a fresh label, their rank in the word and their count
+6 (carry)   a + 5   Carry against the first run's in-word minimum (11-bit compare and select), fresh-label
+                    base plus the fresh count with saturation, overflow, final label per PE, pair validity.
+                    The line memory is written from this stage's registers.
+7           a + 6   Labels of the pairs, run ends and starts, prefix counts, lane distances, return of
+                    unused credits
+8           a + 7   Compaction into lanes by a log shifter. Merge pairs and folds leave from flops.
+=========== ======= =====================================================================================
 
 Only the carry stage closes a loop. Everything it needs except the carry and the label base is computed
-in the stages ahead of it, and its result is spread to the PEs in stage 7. The PE row never stalls after
-admission, because a stall enable across 32 PEs and the carry loop would not close at 891 MHz.
+in the stages ahead of it, and the same stage selects the final label of every PE. The PE row never stalls
+after admission, because a stall enable across 32 PEs and the carry loop would not close at 891 MHz.
+
+A word has 35 merge slots, one per position, one for each of the columns -1 and 32, and one for the carry.
+A slot whose two labels are equal is dropped, and duplicate pairs can remain. Folds are formed from the run
+ends, grouped by pairs of positions, at most 16 per word. Every admitted word gives an event record, even
+when both of its counts are 0.
 
 A plane narrower than the pipeline could read a line memory word before the previous line's write of that
 word has been made. At one beat (two words) the read of word 0 for line ``L + 1`` falls in the slot of
-line ``L``'s word 1, before line ``L``'s word 0 reaches stage 7 and is written. A word therefore enters
-the admission register only when no word with the index it reads is held there or in stages 1 to 7. The
-next line waits with it. With eight words in flight ahead of the write, only planes of one to four beats
-wait, and planes of five beats and more lose no cycle.
+line ``L``'s word 1, well before line ``L``'s word 0 reaches stage 6 and is written. A word and its read
+therefore enter the admission register only when no word with the index it reads is held there or in
+stages 1 to 6. Stage 6 still counts, because a read and a write of one address in the same cycle return
+the old data. The next line waits with it. Only planes of one to four beats wait, and planes of five beats
+and more lose no cycle.
 
 Flow control
 ------------
 
 Because the row cannot stall after admission, a word is admitted only when the merge and fold FIFOs can take
-everything it can produce. The admission stage computes two upper bounds from the word's pixels and the
-previous line's foreground bits, because labels are not known there.
+everything it can produce. Labels are not known at admission, so two upper bounds are computed as the word
+enters the admission register, from the word's pixels and the previous line's foreground bits.
 
-Call a segment a maximal stretch of one label in the previous line's window (columns ``32w - 1`` to
-``32w + 32``). A stored label can change only at a word edge, and the segments are therefore the previous
-line's runs inside the word plus one for each of the columns ``32w - 1`` and ``32w + 32`` that is
-foreground. The
-merge bound is the number of segments plus one for the carry, less one when any run of the word touches a
-label. The fold bound is the number of runs in the word.
+The fold bound is the number of runs in the word. For the merge bound the previous line's foreground in
+columns ``32w - 1`` to ``32w + 31`` is divided into segments that each hold one label. A segment starts at
+column ``32w - 1``, at column ``32w`` (a stored label can change at a word edge) and after each background
+pixel. The carry applies when the word is not the first of its line and both its pixel 0 and the pixel
+before it on the current line are foreground. The merge bound is the number of segments, plus one when the
+carry applies, less one when some run touches a previous-line pixel or the carry and pixel 31 of the word
+(column ``32w + 31``) is background.
 
-The merge bound holds because the segments, the carry and the runs of the word form a forest when each is
-joined to what it touches. Segments and runs both follow the order of the line, and two contacts never
-cross, which leaves the graph without a cycle. The carry touches only the first run. A run sends a pair to
-every label it touches except the one it takes. The pairs therefore number at most the edges of the forest
-less the runs, which is at most the segments and the carry less one for each tree that holds a run. A word
-under a previous line that is solid across three words, with labels 7, 5 and 3, and a carry of 4 produces
-the three pairs (7, 3), (5, 3) and (4, 3). Its bound is three segments plus the carry, less one, which is
+The bound follows from the contacts of the word. Take as nodes the segments of the whole window (columns
+``32w - 1`` to ``32w + 32``), the carry and the runs, and join each run to what it touches. Segments and
+runs both follow the order of the line and two contacts never cross, which leaves the graph without a
+cycle. The carry touches only the first run. A run sends a pair to every label it touches except the one
+it takes, so the pairs number at most the segments and the carry, less one for each tree that holds a run.
+Column ``32w + 32`` can be touched only by the run that holds pixel 31. When pixel 31 is background, the
+segment over column ``32w + 32`` sends no pair and is left out. When pixel 31 is foreground, the saving of
+one is dropped instead, which pays for that segment. The bound is therefore never below the pairs that the
+word sends. Column ``32w + 32`` arrives with the read in the admission cycle, and leaving it out keeps
+admission a function of registers only.
+
+A word under a previous line that is solid across three words, with labels 7, 5 and 3, and a carry of 4
+sends the three pairs (7, 3), (5, 3) and (4, 3). Its bound is two segments (column ``32w - 1`` and
+columns ``32w`` to ``32w + 31``) and the carry, with no saving because pixel 31 is foreground, which is
 three.
 
-The largest merge bound is 18, within the 20 merge lanes, and the largest fold bound is 16. A solid word
-under a solid line reserves three merge credits and one fold credit, and a typical road-scene word needs
-one or none.
+The largest merge bound is 18, within the 20 merge lanes, and the largest fold bound is 16, within the 16
+fold lanes. A solid word under a solid line reserves three merge credits and one fold credit, and a typical
+road-scene word needs one or none.
 
-Each FIFO holds 32 entries. The front end keeps both free counts. Admission subtracts the bounds, stage 8
-returns the difference between the bounds and what the word produced, and the back end returns one credit
-for each entry it frees. A fold that is combined into the tail entry of the fold FIFO frees its credit at
-once. Free, reserved and queued credits always add up to the depth, and assertions in the front end check
-that neither free count leaves 0 to 32. About nine words are in flight between admission and the return
-of their unused credits. A solid area therefore holds about 27 merge credits and runs at one word per
-cycle while few pairs wait in the queue. A word under alternating pixels waits for its credits.
+Each FIFO holds 32 entries, and the front end keeps both free counts, which start at 32. Admission subtracts
+the bounds. Stage 7 returns the difference between the bounds and what the word produced, and the back end
+returns one credit for each entry it frees, through a register. Within one push, folds in two to four lanes
+that all carry one label are combined into one entry. A fold that is combined into the tail entry of the fold
+FIFO returns its credit at once. The tail is combined only while the FIFO holds two entries or more, so a
+fold is never added to an entry that leaves in the same cycle. Free, reserved, queued and returning
+credits always add up to the depth. Assertions in the front end check in every run that neither free count
+leaves 0 to 32 and that no word produces more than its bounds.
+
+About eight words are in flight between admission and the return of their unused credits. A solid area
+therefore holds about 24 merge credits and runs at one word per cycle while few pairs wait in the queue.
+A word under alternating pixels waits for its credits. The fold FIFO issues one fold per cycle, so a
+stretch of words with many runs each also waits for fold credits.
 
 Label table protocol
 --------------------
@@ -221,44 +255,122 @@ Init        Write the initial state to every row                      Sweep afte
 =========== ========================================================= ==================================
 
 The macro has one port, and a cycle in which a bank writes back cannot also read. A request to the row
-being written takes the entry from that port's combining register instead of the macro, which lets a row
-of operations on one label issue one per cycle. A request to another row waits one cycle. When both ports
-ask for one bank in the same cycle, the access port goes first while the plane streams and the fold port
-goes first during resolve. The fold FIFO also adds a new fold into its tail entry when both carry the
-same label.
+being written takes the entry from that port's combining register instead of the macro, so a row of
+operations on one label issues one per cycle. The entry is taken as written, never as read, and this holds
+for every kind of request. A request to another row waits one cycle. When both ports ask for one bank in
+the same cycle, the access port goes first while the plane streams and the fold port goes first during
+resolve. A winner that has to wait keeps the bank, so the union engine is never starved. Operations on one
+entry take effect in the order in which its bank accepts them. The initialisation sweep has the table to
+itself and writes one row per cycle in all eight banks.
 
-One union engine serves one merge pair at a time. It finds both roots by pointer chasing, links the
-larger root under the smaller, moves the old root's count and box into the new root as a fold, and then
-compresses the two labels of the pair to point at the new root. The statistics moved are those returned
-by the link's own read-modify-write, not by the find. A fold that reaches the old root between the find
-and the link moves with them. No other agent changes a parent, and no parent can change between a find
+One union engine serves one merge pair at a time, in four to five cycles. It finds both roots by pointer
+chasing, links the larger root under the smaller, moves the old root's count and box into the new root as
+a fold, and compresses the start label of each find to point at the new root. A compress is skipped when
+the label's parent already is the root, and a move with a count of 0 is skipped. The statistics moved are
+those returned by the link's own read-modify-write, not by the find. The engine issues all its operations
+through one queue in order. A link is queued ahead of the next pair's reads, and the move, which the
+engine sends to the new root's bank itself without a credit, may follow them. A new link waits until the
+previous move has been queued. No other agent changes a parent, and no parent can change between a find
 and its link. Links always point from the larger label to the smaller, and ``parent < label`` holds for
 all non-roots.
 
-During streaming the fold FIFO and the union engine meet on the banks. A fold and a link on one entry may
-apply in either order, because the result is the same. A fold that reaches an entry after its link stays
-in that entry and is carried into the parent at resolve. The walk starts only after both FIFOs, the union
-engine and all bank pipelines have drained. During resolve it meets only its own folds.
+During streaming the fold FIFO and the union engine meet on the banks. Folds never change a parent. A fold
+and a link on one entry may apply in either order, because the result is the same. A fold that reaches
+the old root before its link is moved into the new root at the link, and a fold that arrives after the
+link stays in that entry and is carried into the parent at resolve. No table operation is made before the
+initialisation sweep has ended, and BIST leaves the table contents unknown until the sweep that follows it.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The merge and fold queues, the bank pipelines, the union engine and the walk are model-checked in Murphi at
+the smallest size at which requests collide: four labels, two banks (bank = label mod 2) and a queue depth
+of two. ``make model`` runs both models with rumur on one thread and fails if either reports an error or
+does not finish within five minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Model
+     - Covers
+     - Leaves out
+   * - Messages (``ccl_messages``)
+     - Operations between the front end, the queues, the union engine, the banks and the walk, with two
+       words between admission and broadcast, in-order bank channels of depth two and a walk window of
+       two. The front end reserves bounds of 0 to 2 (solid words use the full bound) and pushes at most
+       the bound at once. An unexpected message is an error: a fold into a walked entry, a link of a
+       non-root or under a non-root, a compress of a root, a second walk read, a walk read while a fold to
+       that label is pending, and any access before initialisation. At walk start each object has one
+       root, its smallest label. Descriptors match the folds, one per object, pixels are conserved, the
+       table is clean after the walk, operations on one entry apply in order, free, reserved, queued and
+       returning credits add up to the depth, nothing deadlocks, and every credit comes back.
+     - Egress back-pressure, reset in mid-plane, the line memory and the PE row, plane numbers and
+       end-of-plane fields. The front end may send any pair of allocated labels, which is a superset of
+       what real words send. A plane has at most three words, four folds and three pairs, a fold is one
+       pixel, and the box is reduced to a one-dimensional extent.
+   * - Pipeline (``ccl_pipeline``)
+     - Single-port bank RAM read in one cycle and written in the next, with the port busy during the write
+       and finds that read without writing. Write-stage bypass, merge queue, fold queue with tail
+       combining, the union engine cycle by cycle with registered responses and priority over the fold
+       queue at a bank, the walk at one read per cycle with a registered window of two slots, walk folds
+       through the parent's bank with the parent's read held, and an egress register with random ready.
+       No fold is lost or applied twice, each object has one root and one descriptor, the table is clean
+       after the walk, and nothing deadlocks.
+     - Credits, initialisation and BIST, pushes of more than one lane (one fold and one pair a cycle),
+       more than four folds and three pairs a plane, wider windows and two-dimensional boxes.
+
+The credit bound of a word is taken as given in both models, not computed from pixels. The bound itself is
+covered by the derivation under Flow control, the front end's assertions and the testbench.
+
+The protocol rests on the following decisions, each held by the models.
+
+1. A request to the row in the write stage takes the entry as written, never as read. With the read data,
+   a fold is lost when folds to one label arrive in four consecutive cycles.
+2. The bypass serves every kind of request, as the banks do. The pipeline model passes with it.
+3. A fold is never combined into the tail entry that leaves the FIFO in the same cycle, and a combined fold
+   returns its credit at once.
+4. Credit returns from the back end are registered, so the credit sum counts the returning credits.
+   Unused credits return directly from the front end.
+5. The union engine compresses only the start label of each find, links the larger root under the smaller,
+   and takes the statistics to move from the link. The next pair may start once the move has been issued,
+   because each bank serves its requests in order. A link whose target is not a root is an error.
+6. The walk starts only after the plane's last word has left the PE row, both queues are empty, the union
+   engine is idle with its last move issued and the bank pipelines are empty.
+7. With registered window slots, a child's fold into a parent in the window arrives in the same cycle as
+   the parent's read data, and the slot adds both in that cycle.
+8. The walk holds the parent's read while a fold to that parent is outstanding. With one port per bank the
+   bank order already gives this, and a model without the hold also passed, but the hold is kept.
+9. No table operation is made before the initialisation sweep ends.
+
+Each counterexample that the models gave for another choice is listed, with the testbench case that covers
+it, in the design review (``doc/design_review.rst``).
 
 Resolve
 -------
 
-After the plane's last word, once all queues and bank pipelines are empty, resolve walks the table from the
-highest allocated label down to 0. It issues one walk operation per cycle and keeps at most four labels
-between issue and processing. Labels are processed in descending order, and when a label is processed all
-labels above it have been read and their statistics placed.
+The walk starts after the plane's last word has left the PE row, once both FIFOs, the union engine (its
+last move included) and both table ports are empty. While it runs, the heads of both FIFOs are held off
+the banks. It walks the table from the highest allocated label down to 0, issuing one walk operation per
+cycle, and keeps at most four labels between issue and processing, with a buffer of four entries for the
+returned data. Labels are processed in descending order, and when a label is processed all labels above it
+have been read and their statistics placed.
 
-A processed label adds the statistics that its children have placed for it to its own. A root is then
-emitted as a descriptor. A non-root with statistics passes them to its parent, which is always a smaller
-label. A parent at most four labels down receives them through a window of three accumulators and a carry
-register. A parent further down receives them as a fold through its bank. That parent has not been read
-yet, because at most four labels are in flight. The fold has priority on the bank and is written before
-the walk reads the parent. The walk stops processing until the fold has been taken.
+The total of a processed label is a three-operand merge of its entry, its window accumulator and a carry
+from the label just above when that label's parent is this one. A root is then emitted as a descriptor. A
+non-root with statistics passes them to its parent, which is always a smaller label. A parent one to four
+labels down receives them through the carry register or the window of three accumulators, which shifts at
+every step. A parent further down receives them as a fold through its bank. Such folds are added into a
+collect register while they have the same target, and the collect register goes to the bank when another
+target appears or the walk comes within one label of the target. While a fold is staged or collected, a
+registered guard stops the walk from issuing the target label or the label below it. The fold therefore
+reaches its bank before the walk reads the parent.
 
 The walk writes each visited entry back to its initial state, and the next plane starts with a clean table.
 Because links move statistics to the new root, most non-roots are empty at resolve, and the walk stays near
 one label per cycle even when thousands of labels hang under one root. The fence runs of the testbench print
-the resolve cycles for 960 and 2,048 labels under one root.
+the resolve cycles, from the plane's last beat to its end-of-plane record, for 960 and 2,048 labels under
+one root.
 
 The end-of-plane record follows the last descriptor with the object count, the labels used, the overflow
 flag, the error flags and the plane number. The mask port stays not ready from the plane's end until the
@@ -278,7 +390,10 @@ bist     1.122 ns    5.0 ns        ``test_mode`` = 0, ``scan_en`` = 0, collars d
 Uncertainty is 34 ps for setup and 10 ps for hold on both clocks, with 5% OCV on cells and nets and 10% on
 the SRAM instances. ``clk`` and ``ring_clk`` are asynchronous. Each domain has one reset synchronizer in
 ``ccl_top`` (asynchronous assertion, synchronous release), and all other flops use synchronous resets,
-because no ASAP7 scan flop has an asynchronous reset.
+because no ASAP7 scan flop has an asynchronous reset. A reset therefore takes effect only at a clock edge
+behind the synchronizer, and each reset must last at least two edges of its own clock. The exceptions are
+``ring_in_ready`` and ``ring_out_valid``. Each is a flop ANDed with the inverted synchronized ring reset,
+so both fall as soon as ``ring_rst_n`` is asserted.
 
 Four crossings join the domains, each built from held data and a four-phase request and acknowledge.
 
@@ -287,8 +402,8 @@ Crossing          Direction        Contents
 ================= ================ =================================================================
 Geometry          ``ring_clk`` to  Width and height as one word. The held data flops have no reset and
                   ``clk``          change only while request and synchronized acknowledge are both low.
-Configuration     ``clk`` to       Request from the core after its reset, answered by a geometry
-request           ``ring_clk``     transfer of the active values
+Configuration     ``clk`` to       Request from the core after its reset. The node answers with a
+request           ``ring_clk``     waiting commit if there is one, otherwise with ACTIVE_*.
 BIST request      ``ring_clk`` to  Start of memory BIST, acknowledged through the status word
                   ``clk``
 Status            ``clk`` to       Core status, counters and BIST results as one word, refreshed
@@ -296,8 +411,14 @@ Status            ``clk`` to       Core status, counters and BIST results as one
 ================= ================ =================================================================
 
 A core reset alone clears the pipeline, the queues, the counters and the table (by a sweep of 256 cycles)
-and leaves the ring registers as they were. A ring reset alone returns the ring registers to their reset
-values and then sends the default geometry to the core as a new transfer. The core finishes a plane in
+and leaves the ring registers as they were. It also raises the configuration request, and ready stays low
+until a geometry word has arrived and the table is ready. After a core reset the status link waits 31 core
+cycles before its first refresh, so that the ring never copies a torn word. This assumes that 31 core
+cycles are longer than three ``ring_clk`` cycles, which holds at the nominal clocks (13.4 core cycles).
+
+A ring reset alone returns the ring registers to their reset values, restarts the byte count and loses the
+bytes held in the node. The held geometry word keeps its value. Once the acknowledge of a transfer in
+progress has fallen, the node sends the default geometry as a new transfer. The core finishes a plane in
 progress with the geometry it latched at the plane's start. The outcome of each reset at the ports is
 given in the interface description.
 
@@ -305,10 +426,13 @@ Memory BIST and scan
 --------------------
 
 BIST is requested by a ring register and granted by the core only between planes, after the last
-end-of-plane record has left. ``s_mask_tready`` is low from the grant until the table has been initialised
-again. The controller broadcasts March C- with all-zero and all-one data to the 14 collars at once, through
-a register stage near each group of macros. The sequence is {up or down (w0); up (r0, w1); up (r1, w0);
-down (r0, w1); down (r1, w0); up or down (r0)}, ten operations per word.
+end-of-plane record has left. The core first holds ``s_mask_tready`` low for seven cycles and then grants
+once the front end and the back end have both been idle for four cycles. A stream that stops in mid-plane
+therefore holds the request off for as long as the plane stays open. ``s_mask_tready`` is low from the
+grant until the table has been initialised again. The controller broadcasts March C- with all-zero and
+all-one data to the 14 collars at once, through one register stage near each group of macros. The sequence
+is {up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)}, ten
+operations per word.
 
 =================== ============ ===================== ==============
 Group               Words        March C- cycles       Collars
@@ -317,11 +441,13 @@ Label table         256          2,560                 TB0 to TB7
 Line memory         64           640                   LM0 to LM5
 =================== ============ ===================== ==============
 
-Each collar compares its macro's read data and keeps a sticky fail bit. March C- leaves all entries at
-zero, which is not the initial state, and the table is initialised again (256 cycles) before done rises.
-Done follows about 2,850 cycles after the grant (2,560 + 256 plus the register stages and the grant), within
+Each collar compares its macro's read data and keeps a sticky fail bit, and the pass bits are latched when
+the test ends. March C- leaves all entries at zero, which is not the initial state, and the table is
+initialised again (256 cycles) before done rises. Done follows 2,829 cycles after the grant in simulation
+(one clear cycle, 2,561 for March C-, eight to drain the collars and hand them back, and the sweep), within
 the 4,000 cycles allowed. The BIST run of the testbench prints ``FIGURE bist_cycles``, counted from the
-request on the ring to done read back.
+request written on the ring to done read back. A core reset abandons a test, and the collars return to
+the function within two cycles.
 
 The collar registers the broadcast operation once and drives the macro inputs through one multiplexer
 level. The read data goes to the function without a multiplexer.
@@ -329,30 +455,32 @@ level. The read data goes to the function without a multiplexer.
 Scan replaces all flops, collar flops included, and stitches 16 chains by location, each of at most 700
 flops. The ``ring_clk`` flops have a separate chain, and no chain mixes clocks. The ASAP7 scan flop has only
 an inverted output, and the chains invert at each flop. The flow swaps flops for scan flops with an
-OpenDB script because ``scan_replace`` fails on ASAP7. The only clock gates are those of the collars.
-``test_mode`` reaches them through the enable of the BIST operation, which keeps all flops clocked
-during shift.
+OpenDB script because ``scan_replace`` fails on ASAP7. The only clock gates are those of the collars, and
+their SE input is tied low. ``test_mode`` is ORed into the enable of the BIST operation in ``ccl_top``
+instead, because the wrappers have no test port. The collar clocks therefore run during shift, and in
+capture the collars select their BIST inputs.
 
 Floorplan
 ---------
 
-The core is sized from the macro area and the expected cell area at 54% utilization, counted on the routed
-design as cells (taps, buffers and hold cells included, fill and decap excluded) and macros over the core.
+The core is sized from the macro area and the cell area of the first synthesis, grown by 1.3 for scan,
+taps, repair and hold cells, at 54% utilization. Utilization is counted on the routed design as cells
+(taps, buffers and hold cells included, fill and decap excluded) and macros over the core.
 
 =============================================== ================
 Item                                            Area (um2)
 =============================================== ================
 8 x ``fakeram_256x128`` (16.72 x 84.00 um)      11,236
 6 x ``fakeregfile_64x64`` (8.36 x 28.00 um)     1,404
-Synthesized cells (first estimate)              7,000
-Cells after scan, taps, repair and hold, x 1.3  9,100
-Macros and cells                                21,740
-Core at 54%                                     40,260
+Synthesized cells (first synthesis)             12,047
+Cells after scan, taps, repair and hold, x 1.3  15,661
+Macros and cells                                28,301
+Core at 54%                                     52,400
 =============================================== ================
 
-A rectangle near 2:1 gives a core of 285.0 x 142.0 um (40,470 um2, 53.7%), of which the macros take 31%.
-The die adds a margin of 2.16 um on each side (289.3 x 146.3 um). The outline is set again at RTL freeze
-from the routed cell area of the first full pass.
+A rectangle of 2:1 on the placement grid gives a core of 324 x 162 um (6,000 sites by 600 rows, 52,488 um2,
+53.9%), of which the macros take 24%. The die adds a margin of 2.16 um on each side (328.32 x 166.32 um).
+The routed run gives the final utilization.
 
 Both macro types have all their signal pins on one side. The macros are therefore placed in mirrored pairs
 (one copy mirrored about the y axis) whose pin edges face a shared channel, and neighbouring pairs stand
@@ -370,18 +498,19 @@ Label table       South edge, flush with the   8 x 16.72    4 x 15 um    194 um 
 The PE row lies directly below the line memory. The 384 read bits and 384 write bits run only down the
 channels, and the carry loop spans the same 86 um. The ingress sits against the west pins below the PE row,
 because the mask port leaves only 358 ps inside the block. The bank pipelines and collars fill the table
-channels and their mouths. The merge queue, union engine and resolve occupy the 58 um band above the banks,
-and the egress sits at the east pins above them. West of the table row a strip of 91 um remains for the
-ring node, placed at the south-west corner by its pins, and the BIST controller lies in the centre. Macros
-are placed flush with the core edges so that no short rows remain beside them.
+channels and their mouths. The merge and fold queues, the union engine and resolve occupy the 78 um band
+above the banks, and the egress sits at the east pins above them. West of the table row a strip of 130 um
+remains for the ring node, placed at the south-west corner by its pins, and the BIST controller lies in
+the centre. Macros are placed flush with the core edges so that no short rows remain beside them.
+``scripts/check_floorplan.tcl`` checks the placed database against these settings.
 
 ================ ======= =================================================================
 Pins             Edge    Span along the edge from the core origin
 ================ ======= =================================================================
-``s_mask_*``     west    4 to 106 um, on M4
-``m_desc_*``     east    90 to 140 um (above the table), on M4
-``ring_*``       south   4 to 88 um, on M5
-clock, reset     north   94 to 280 um, on M5
+``s_mask_*``     west    4 to 128 um, on M4
+``m_desc_*``     east    92 to 158 um (above the table), on M4
+``ring_*``       south   4 to 126 um, on M5
+clock, reset     north   94 to 318 um, on M5
 and test
 ================ ======= =================================================================
 
@@ -438,68 +567,54 @@ has 4,455,000 cycles at 891 MHz, or 69,609 cycles a plane. The frame therefore f
 
 The sustained run of the testbench measures words accepted over cycles from the first beat to the last
 end-of-plane record, on four 1920 x 1080 synthetic road-scene planes of up to 2,000 objects, and prints
-``FIGURE words_per_cycle``. The acceptance bar is 0.9. At 0.9 a frame takes about 5.2 ms, and the 5 ms
-frame needs the 0.931 figure.
+``FIGURE words_per_cycle``. The acceptance bar is 0.9, and at 0.9 a frame takes about 5.2 ms.
+
+The design as built reaches 0.9229 words per cycle. This meets the acceptance bar but not the 0.931 that
+64 planes in 5 ms need. The workload planes take 68,804 to 71,422 cycles each, of which resolve takes only
+1,584 to 2,068. The loss is in the ingress, where words wait for fold credits, because the fold FIFO drains
+one fold per cycle.
 
 Size
 ----
 
-============================================ ========
-Unit                                         Cells
-============================================ ========
-PE row and segmented bus                     18,000
-Label table pipelines                        9,000
-Merge queue                                  6,000
-Memory BIST                                  4,000
-Union engine and resolve                     3,000
-Ring node                                    2,000
-Ingress, egress and memory wrappers          4,000
-Total before hold buffers                    46,000
-Hold buffers on macro inputs                 4,000
-============================================ ========
+The first synthesis of the whole block gave 99,021 cells (12,047 um2) and 14 macros (12,640 um2), with
+17.0% LVT, 72.2% RVT and 10.8% SLVT cells. The planned size of 50,000 cells is corrected to this figure,
+and the function is kept. The figures per unit come from trial synthesis of each unit on its own (RVT cells at the slow corner, and
+generic cells for the ring node, crossings, BIST and collars), so they do not add up exactly to the block.
 
-The estimate holds about 8,000 flops. The synthesis run gives the cell count and the SLVT share (at most
-35% of cells).
+============================================ ======================
+Unit                                         Cells (trial synthesis)
+============================================ ======================
+Ingress                                      2,071
+Admission                                    2,502
+PE row with segmented bus                    19,331
+Carry stage                                  298
+Broadcast                                    5,164
+Event compactor                              14,951
+Fold queue                                   16,376
+Merge queue                                  7,963
+Label table                                  about 6,250
+Resolve                                      4,047
+Union engine                                 1,748
+Egress                                       1,131
+Ring node, crossings, BIST and collars       about 4,400
+============================================ ======================
+
+The PE row with its segmented bus (the bus alone is 10,995 cells), the event compactor and the fold queue
+take most of the area. The two queues are 32 entries deep with 16 fold and 20 merge lanes.
 
 ``NUM_PE`` is set by the memories, not by the cell count. A full line of 1920 / ``NUM_PE`` words must fit
 the 64 line memory entries, so ``NUM_PE`` is at least 30. A word of 12 x ``NUM_PE`` bits must fit the 384
-bits of six macros, so it is at most 32. Of 30 to 32, only 32 divides a 64-pixel beat. If the first
-synthesis lands far from 50,000 cells, the planned size is corrected and the function is kept.
-
-Protocol model
---------------
-
-The merge queue, the bank pipelines, the union engine and the walk are model-checked in Murphi at the
-smallest size at which requests collide: four labels, two banks and a queue depth of two. ``make model``
-runs both models with rumur and fails if either fails or does not finish within five minutes.
-
-=================== ==============================================================================
-Model               Checks
-=================== ==============================================================================
-Messages            Operations between the queues, the union engine, the banks and the walk, with
-                    entry states and admission credits. An unexpected message is an error. Each
-                    object ends with one root and one descriptor, counts and extents are conserved,
-                    operations on one entry apply in order, free, reserved and queued credits add up
-                    to the depth, and nothing deadlocks, solid words included.
-Pipeline            Bank pipelines, combining registers and the walk's window cycle by cycle, with
-                    the walk issuing one read per cycle. No fold is lost or applied twice, a fold to
-                    a parent that the walk has already read cannot give a short count, and the table
-                    is clean after the walk.
-=================== ==============================================================================
-
-The models are kept small. A plane in them has only a few words, folds and merge pairs, the box is reduced
-to a count and a one-dimensional extent, and each word's credit bound is taken as given rather than computed
-from pixels. The bound itself is covered by the derivation above, the front end's assertions and the
-testbench. A counterexample from either model becomes a testbench case.
+bits of six macros, so it is at most 32. Of 30 to 32, only 32 divides a 64-pixel beat.
 
 Verification
 ------------
 
 The Python reference model follows the labeling rules above and the stream rules of the interface
-description. Labels, descriptor order and overflowed planes match the RTL. Its tests cross-check it
-against a plain 8-connected flood fill. The self-checking testbench compares the block's records with the
-model's for the cases under ``tests/cases``. Its runs and the review cases they cover are listed in the
-design review (``doc/design_review.rst``).
+description. Labels, descriptor order and overflowed planes match the RTL. Its tests (``make model-test``)
+cross-check it against a plain 8-connected flood fill. The self-checking testbench compares the block's
+records with the model's for the cases under ``tests/cases``. Its runs, the review cases they cover and
+the figures they print are listed in the design review (``doc/design_review.rst``).
 
 Reference
 ---------
