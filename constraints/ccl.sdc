@@ -1,0 +1,167 @@
+# times in ps, capacitances in fF
+if {![info exists ccl_mode]} {
+  error "ccl.sdc: set ccl_mode to func, shift or bist before reading it"
+}
+if {$ccl_mode ni {func shift bist}} {
+  error "ccl.sdc: unknown mode $ccl_mode"
+}
+if {![info exists ccl_test_free]} {
+  set ccl_test_free 0
+}
+
+# registers by name, failing loudly on a pattern that matches nothing
+proc ccl_registers {pattern} {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] == 0} {
+    error "ccl.sdc: no register matches $pattern"
+  }
+  return $cells
+}
+
+proc ccl_ports {pattern} {
+  set ports [get_ports -quiet $pattern]
+  if {[llength $ports] == 0} {
+    error "ccl.sdc: no port matches $pattern"
+  }
+  return $ports
+}
+
+# core clock
+if {$ccl_mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 1122
+}
+create_clock -name clk -period $clk_period [ccl_ports clk]
+
+# ring clock
+if {$ccl_mode eq "shift"} {
+  set ring_period 10000
+} else {
+  set ring_period 5000
+}
+create_clock -name ring_clk -period $ring_period [ccl_ports ring_clk]
+
+set_clock_uncertainty -setup 34 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so their delays get 10% either way.
+foreach memory {fakeram_256x128 fakeregfile_64x64} {
+  set views [get_lib_cells -quiet */$memory]
+  if {[llength $views] == 0} {
+    error "ccl.sdc: no view of $memory is loaded"
+  }
+  set_timing_derate -early 0.90 -cell_delay $views
+  set_timing_derate -late 1.10 -cell_delay $views
+}
+
+# test inputs
+set test_ports [list [ccl_ports test_mode] [ccl_ports scan_en]]
+if {$ccl_test_free} {
+  # The implementation flow leaves test_mode and scan_en free, so that repair also sees the
+  # shift paths, and gives them the core clock for their hold checks.
+  set_input_delay -clock clk 0 $test_ports
+  # Both are static in function and memory test and change only between shift bursts, so
+  # their setup is judged in the shift mode and not against the core clock here.
+  set_false_path -setup -from $test_ports
+} elseif {$ccl_mode eq "shift"} {
+  # shift: test mode opens every clock gate
+  set_case_analysis 1 [ccl_ports test_mode]
+  # shift: every scan flop takes its scan input
+  set_case_analysis 1 [ccl_ports scan_en]
+} else {
+  # function and memory test: clock gates follow their own enables
+  set_case_analysis 0 [ccl_ports test_mode]
+  # function and memory test: every scan flop takes its data input
+  set_case_analysis 0 [ccl_ports scan_en]
+}
+
+# drivers and loads
+set mask_inputs [ccl_ports {s_mask_tdata[*] s_mask_tvalid s_mask_tuser s_mask_tlast}]
+set mask_outputs [ccl_ports s_mask_tready]
+set desc_inputs [ccl_ports m_desc_tready]
+set desc_outputs [ccl_ports {m_desc_tdata[*] m_desc_tvalid m_desc_tlast}]
+set ring_inputs [ccl_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set ring_outputs [ccl_ports {ring_out_data[*] ring_out_valid ring_in_ready}]
+set scan_inputs [ccl_ports {scan_in[*]}]
+set scan_outputs [ccl_ports {scan_out[*]}]
+set resets [ccl_ports {rst_n ring_rst_n}]
+
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [ccl_ports {clk ring_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $mask_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $desc_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $ring_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $test_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $resets
+
+set_load 4 $mask_outputs
+set_load 4 $desc_outputs
+set_load 3 $ring_outputs
+set_load 3 $scan_outputs
+
+# port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+set ring_reference [at_mean_arrival ring_clk]
+
+# mask stream, west edge
+set_input_delay {*}$core_reference -max 730 $mask_inputs
+set_input_delay {*}$core_reference -min 0 $mask_inputs
+set_output_delay {*}$core_reference -max 730 $mask_outputs
+set_output_delay {*}$core_reference -min 0 $mask_outputs
+
+# descriptor stream, east edge
+set_input_delay {*}$core_reference -max 450 $desc_inputs
+set_input_delay {*}$core_reference -min 0 $desc_inputs
+set_output_delay {*}$core_reference -max 450 $desc_outputs
+set_output_delay {*}$core_reference -min 0 $desc_outputs
+
+# register ring, south edge
+set_input_delay {*}$ring_reference -max 2500 $ring_inputs
+set_input_delay {*}$ring_reference -min 0 $ring_inputs
+set_output_delay {*}$ring_reference -max 2500 $ring_outputs
+set_output_delay {*}$ring_reference -min 0 $ring_outputs
+
+# scan ports, on the core clock until the chains are stitched
+set scan_budget [expr {0.3 * $clk_period}]
+set_input_delay {*}$core_reference -max $scan_budget $scan_inputs
+set_input_delay {*}$core_reference -min 0 $scan_inputs
+set_output_delay {*}$core_reference -max $scan_budget $scan_outputs
+set_output_delay {*}$core_reference -min 0 $scan_outputs
+
+# crossings
+set crossing_bound $clk_period
+
+# resets, each on its own clock
+set_input_delay -clock clk 0 [ccl_ports rst_n]
+set_input_delay -clock ring_clk 0 [ccl_ports ring_rst_n]
+
+# The resets are asynchronous and reach only the reset synchronizers, so their
+# assertion is bounded to one core period and has no hold check.
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# Requests and acknowledges between clk and ring_clk pass two-flop synchronizers.
+# Their first stages are bounded to one core period and have no hold check.
+set synchronizers [ccl_registers {*_sync.first_stage*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $synchronizers
+set_false_path -hold -from [get_clocks ring_clk] -to $synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $synchronizers
+set_false_path -hold -from [get_clocks clk] -to $synchronizers
+
+# The geometry word (ring_clk to clk) and the status word (clk to ring_clk) are
+# held while their request is up and are read only after the synchronized
+# request, so they are bounded to one core period and have no hold check.
+set geometry_held [ccl_registers {u_config_link.held_*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $geometry_held -to [get_clocks clk]
+set_false_path -hold -from $geometry_held -to [get_clocks clk]
+set status_held [ccl_registers {u_status_link.held*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $status_held -to [get_clocks ring_clk]
+set_false_path -hold -from $status_held -to [get_clocks ring_clk]

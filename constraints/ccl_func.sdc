@@ -1,0 +1,2 @@
+set ccl_mode func
+source [file join [file dirname [file normalize [info script]]] ccl.sdc]

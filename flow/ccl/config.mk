@@ -1,0 +1,43 @@
+export DESIGN_NAME = ccl_top
+export DESIGN_NICKNAME = ccl
+export PLATFORM = asap7
+
+CCL_FLOW = $(CCL_ROOT)/flow
+include $(CCL_FLOW)/ccl/plan.mk
+
+# sources
+export VERILOG_FILES = $(CCL_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(CCL_FLOW)/ccl/flow.sdc
+export CCL_SDC = $(CCL_FLOW)/ccl/flow.sdc
+
+# memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                        $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners for repair, each with the typical SRAM views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(CCL_FLOW)/lib/wire_rc.tcl
+
+# the flow's own timing report replaces the stock metrics
+export SKIP_REPORT_METRICS = 1
+
+# repair margins, in ps
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# signal layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = $(CCL_TOP_ROUTING_LAYER)
+
+# settings by stage
+include $(CCL_FLOW)/ccl/synth.mk
+include $(CCL_FLOW)/ccl/floorplan.mk
+include $(CCL_FLOW)/ccl/place.mk
+include $(CCL_FLOW)/ccl/cts.mk
+include $(CCL_FLOW)/ccl/route.mk

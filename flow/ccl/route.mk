@@ -1,0 +1,2 @@
+export POST_DETAIL_ROUTE_TCL = $(CCL_FLOW)/lib/supplies.tcl
+export POST_FILLCELL_TCL = $(CCL_FLOW)/lib/supplies.tcl

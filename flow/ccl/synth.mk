@@ -1,0 +1,6 @@
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1122
+export SYNTH_REPEATABLE_BUILD = 1
