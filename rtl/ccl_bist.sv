@@ -202,12 +202,14 @@ module ccl_bist
       line_op.enable <= state == CLEAR || state == MARCH || state == DRAIN;
     end
     table_op.clear <= state == CLEAR;
+    table_op.test <= 1'b0;
     table_op.ce <= table_ce;
     table_op.we <= table_we;
     table_op.addr <= table_addr;
     table_op.data <= table_data;
     table_op.check <= table_check;
     line_op.clear <= state == CLEAR;
+    line_op.test <= 1'b0;
     line_op.ce <= line_ce;
     line_op.we <= line_we;
     line_op.addr <= {2'b00, line_addr};

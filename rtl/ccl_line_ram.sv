@@ -15,20 +15,26 @@ module ccl_line_ram
   // collar registers
   logic collar_clk;
   bist_op_t collar;
+  logic collar_enable;
   logic checking;
   logic expected;
 
-  // the wrapper has no test port, so test_mode arrives as bist.enable from the register stage
+  // the enable bit runs on the free clock, so that the gate enable below is
+  // known from the first clock edge in reset and never depends on its own output
+  always_ff @(posedge clk)
+    collar_enable <= bist.enable;
+
+  // test_mode arrives on bist.test straight from the port, past the register stages
   ccl_clock_gate u_collar_gate (
     .clk(clk),
-    .enable(bist.enable | collar.enable),
-    .test_enable(1'b0),
+    .enable(bist.enable | collar_enable),
+    .test_enable(bist.test),
     .gated_clk(collar_clk)
   );
 
   always_ff @(posedge collar_clk) begin
     collar <= bist;
-    checking <= collar.enable & collar.ce & ~collar.we & collar.check;
+    checking <= collar_enable & collar.ce & ~collar.we & collar.check;
     expected <= collar.data;
   end
 
@@ -39,11 +45,11 @@ module ccl_line_ram
   logic [5:0] macro_waddr;
   logic [63:0] macro_wdata;
 
-  assign macro_ren = collar.enable ? collar.ce & ~collar.we : ren;
-  assign macro_wen = collar.enable ? collar.ce & collar.we : wen;
-  assign macro_raddr = collar.enable ? collar.addr[5:0] : raddr;
-  assign macro_waddr = collar.enable ? collar.addr[5:0] : waddr;
-  assign macro_wdata = collar.enable ? {64{collar.data}} : wdata;
+  assign macro_ren = collar_enable ? collar.ce & ~collar.we : ren;
+  assign macro_wen = collar_enable ? collar.ce & collar.we : wen;
+  assign macro_raddr = collar_enable ? collar.addr[5:0] : raddr;
+  assign macro_waddr = collar_enable ? collar.addr[5:0] : waddr;
+  assign macro_wdata = collar_enable ? {64{collar.data}} : wdata;
 
   fakeregfile_64x64 u_macro (
     .rclk(clk),

@@ -18,14 +18,14 @@ module ccl_pe
 );
 
   // previous line columns i - 1, i and i + 1
-  // a key with bit 11 set means none whatever its low bits, so background
-  // needs no masking of the label
+  // background forces the whole key to none, so that a stale or unwritten
+  // label cannot make the compare unknown in simulation
   logic [2:0][LABEL_WIDTH:0] key;
   logic [LABEL_WIDTH:0] low;
 
   always_comb begin
     for (int k = 0; k < 3; k++)
-      key[k] = {~previous_foreground[k], previous_label[k]};
+      key[k] = {~previous_foreground[k], previous_label[k] | {LABEL_WIDTH{~previous_foreground[k]}}};
     low = key[0] < key[1] ? key[0] : key[1];
     touch = key[2] < low ? key[2] : low;
   end

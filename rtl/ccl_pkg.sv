@@ -32,6 +32,7 @@ package ccl_pkg;
     logic       data;
     logic       check;
     logic       clear;
+    logic       test;
   } bist_op_t;
 
 endpackage

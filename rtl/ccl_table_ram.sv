@@ -14,20 +14,26 @@ module ccl_table_ram
   // collar registers
   logic collar_clk;
   bist_op_t collar;
+  logic collar_enable;
   logic checking;
   logic expected;
 
-  // the wrapper has no test port, so test_mode arrives as bist.enable from the register stage
+  // the enable bit runs on the free clock, so that the gate enable below is
+  // known from the first clock edge in reset and never depends on its own output
+  always_ff @(posedge clk)
+    collar_enable <= bist.enable;
+
+  // test_mode arrives on bist.test straight from the port, past the register stages
   ccl_clock_gate u_collar_gate (
     .clk(clk),
-    .enable(bist.enable | collar.enable),
-    .test_enable(1'b0),
+    .enable(bist.enable | collar_enable),
+    .test_enable(bist.test),
     .gated_clk(collar_clk)
   );
 
   always_ff @(posedge collar_clk) begin
     collar <= bist;
-    checking <= collar.enable & collar.ce & ~collar.we & collar.check;
+    checking <= collar_enable & collar.ce & ~collar.we & collar.check;
     expected <= collar.data;
   end
 
@@ -37,10 +43,10 @@ module ccl_table_ram
   logic [7:0] macro_addr;
   logic [127:0] macro_wdata;
 
-  assign macro_ce = collar.enable ? collar.ce : ce;
-  assign macro_we = collar.enable ? collar.we : we;
-  assign macro_addr = collar.enable ? collar.addr : addr;
-  assign macro_wdata = collar.enable ? {128{collar.data}} : wdata;
+  assign macro_ce = collar_enable ? collar.ce : ce;
+  assign macro_we = collar_enable ? collar.we : we;
+  assign macro_addr = collar_enable ? collar.addr : addr;
+  assign macro_wdata = collar_enable ? {128{collar.data}} : wdata;
 
   fakeram_256x128 u_macro (
     .clk(clk),

@@ -244,12 +244,13 @@ module ccl_top
     end
   end
 
-  // the wrappers have no test port, so test_mode opens the collar clock gates through the enable bit
+  // test_mode reaches the collar clock gates' test enable without a flop, since the stage
+  // registers shift with the chains in scan mode
   always_comb begin
     table_stage = table_op_stage;
-    table_stage.enable = table_op_stage.enable | test_mode;
+    table_stage.test = test_mode;
     line_stage = line_op_stage;
-    line_stage.enable = line_op_stage.enable | test_mode;
+    line_stage.test = test_mode;
   end
 
   // beats wait for configuration, table sweep and memory test
