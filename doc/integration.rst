@@ -113,9 +113,9 @@ Every flop, the collar flops included, is a scan flop. The flops are stitched in
 flops, by location, between ``scan_in[k]`` and ``scan_out[k]``. The ``ring_clk`` flops form a chain of
 their own, and no chain mixes clocks. The ASAP7 scan flop has only an inverted output, so a value is inverted
 at every flop along a chain, and the pattern tool must take the polarity of each position from the chain
-list. ``test_mode`` is ORed into the enable of the collar clock gates, whose SE input is tied low, which keeps
-all flops clocked during shift. In capture the collars therefore select their BIST inputs. ``test_mode`` and
-``scan_en`` must be held at 0 outside test.
+list. ``test_mode`` drives the test enable of the collar clock gates without passing a flop, which keeps all
+flops clocked during shift and capture. In capture the collar multiplexers follow the scanned value of their
+enable flop. ``test_mode`` and ``scan_en`` must be held at 0 outside test.
 
 Memory BIST needs no test pins. It is requested and read over the ring, and mask beats offered while it
 runs wait at the port, because ``s_mask_tready`` stays low.
