@@ -1,9 +1,9 @@
 Design review
 =============
 
-The architecture of Mafikeng-CCL was reviewed before its RTL was written, by engineers who had no part in
-it and worked only from the statement of work and the architecture description. They worked concrete cases
-through it and reported only faults that they could show with a failing case. The findings R1 to R9 came
+The architecture of Mafikeng-CCL was reviewed before its RTL was written, from the statement of work and
+the architecture description alone. Concrete cases were worked through it, and only faults that a failing
+case could show were reported. The findings R1 to R9 came
 from the first review and S1 to S5 from a second review of the same description. The rows M1 to M5 are
 counterexamples that the Murphi models gave for other choices while the label table protocol was settled.
 Each fix is part of the specification (``doc/specification.rst``) and the interface description

@@ -15,4 +15,5 @@ C1    13f2ca0    clock tree      +3.8 ps    0          +10.6 ps   none     none 
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 
 The bench figures come from ``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants`` and
-are kept in ``bench.rst``.
+are kept in ``bench.rst``. ``make model`` (commit 89db490) found no error: 4,973,037 states in 160 s for
+the message model and 544,363 in 43 s for the pipeline model.

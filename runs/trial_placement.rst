@@ -90,3 +90,12 @@ Open after these runs
 - Scan chains are not stitched. The 13,624 scan flops do not fit the specification's 16 chains of at most
   700 flops (11,200).
 - Nothing here is routed. Slack rests on placement estimates and typical-only SRAM views.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` on the placed database passes. With the deliberately wrong settings of
+``tests/cases/floorplan_swapped_edges.mk`` (mask and descriptor streams on swapped edges) it reports
+``pins: 199 off their planned edge`` and exits 1. On an earlier placement it also caught the line memory
+lying 28 nm outside the core, because ``place_macro`` had rounded to the track; ``flow/ccl/macros.tcl`` now
+rounds down to the M4 track.

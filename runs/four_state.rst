@@ -1,0 +1,25 @@
+Four-state reset simulation
+===========================
+
+``make xprop-netlist NETLIST=build/ccl/1_2_yosys.v`` simulates the synthesized netlist in Icarus with the
+kit's cell models, every flop and memory starting unknown, and fails if a control output is unknown after
+reset or if the small plane it sends does not come out.
+
+On the netlist of commit 13f2ca0 it failed::
+
+    xprop: s_mask_tready unknown in 4403 cycles, first at 669834 ps
+    xprop: m_desc_tvalid unknown in 4402 cycles, first at 670956 ps
+    xprop: 5000 core and 1122 ring cycles, 13210 violations
+    XPROP FAIL: netlist, unknown or missing outputs after reset (145 s)
+
+Two power-up values reached control logic. The collar enable flop of each SRAM wrapper ran on the collar's
+gated clock, whose enable included the flop itself, so in gate simulation it never left its unknown state and
+the macros were never accessed. And the PE compare took the stale label bits of background columns, which the
+none bit decides in hardware but which made the compare select unknown in gate simulation; the unknown was
+then stored in the line memory and reached admission a line later. Neither changes hardware behaviour for any
+power-up value, but both hide real faults from the four-state check. Commit 993213d clocks the collar enable
+from the free clock and forces background keys to none.
+
+A synthesis of the changed RTL with the same flow settings, in a scratch folder, then passed: one descriptor
+(label 0, 8 pixels, x 0 to 3, y 0 to 1) and one end-of-plane record, no violation. CI runs the check on the
+netlist that it synthesizes.
