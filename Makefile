@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ccl.toml
 
-.PHONY: all cases model-test model bench early signoff ci clean
+.PHONY: all cases model-test model bench early signoff own-checks ci clean
 
 all: signoff
 
@@ -31,8 +31,16 @@ include tests/xprop/xprop.mk
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
+# sign-off, then the project's own checks of what the command does not measure
 signoff: final
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG); \
+	status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) --no-print-directory xprop-netlist NETLIST=build/ccl/1_2_yosys.v
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/ccl/6_final.odb
 
 # continuous integration
 ci:

@@ -20,6 +20,16 @@ then stored in the line memory and reached admission a line later. Neither chang
 power-up value, but both hide real faults from the four-state check. Commit 993213d clocks the collar enable
 from the free clock and forces background keys to none.
 
-A synthesis of the changed RTL with the same flow settings, in a scratch folder, then passed: one descriptor
-(label 0, 8 pixels, x 0 to 3, y 0 to 1) and one end-of-plane record, no violation. CI runs the check on the
-netlist that it synthesizes.
+A synthesis of the two changes alone with the same flow settings, in a scratch folder, then passed: one
+descriptor (label 0, 8 pixels, x 0 to 3, y 0 to 1) and one end-of-plane record, no violation.
+
+Commit 993213d also moved ``test_mode`` to the collar clock gates' test enable. The netlist that the flow
+synthesized from it, in a clean checkout, fails again, later and on the descriptor side first::
+
+    xprop: s_mask_tready unknown in 4385 cycles, first at 690030 ps
+    xprop: m_desc_tvalid unknown in 4387 cycles, first at 687786 ps
+    xprop: 5000 core and 1122 ring cycles, 13162 violations
+    XPROP FAIL: netlist, unknown or missing outputs after reset (149 s)
+
+The cause of this second failure is not found yet, so the check stands as an open item. It runs in
+``make signoff`` with the project's other own checks.

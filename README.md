@@ -53,10 +53,11 @@ The runs are recorded in `runs/`.
   fold-credit stalls at admission, since the fold queue drains one fold per cycle.
 - The cell count is twice the planned 50,000 (the function is unchanged; the specification gives the size
   as built).
-- The four-state reset simulation of the synthesized netlist (`make xprop-netlist`) failed on commit
-  13f2ca0: two kinds of unknown power-up value reached control logic in gate simulation. Commit 993213d
-  removes both; CI runs the check on the netlist it synthesizes. Icarus does not compile the RTL as
-  written, so the four-state run is made on the netlist.
+- The four-state reset simulation of the synthesized netlist (`make xprop-netlist`) fails: on commit
+  13f2ca0 two kinds of unknown power-up value reached control logic in gate simulation, and commit 993213d
+  removes both, but its netlist still shows `m_desc_tvalid` unknown from 687,786 ps and `s_mask_tready` from
+  690,030 ps. The cause is not found yet. The check runs in `make signoff`, not in CI. Icarus does not
+  compile the RTL as written, so the four-state run is made on the netlist.
 
 ## Using the repository
 
@@ -66,7 +67,7 @@ and `rumur` for the protocol models (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through `signoff`, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, bench, coverage and mutants through `signoff`, the flow through detailed placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run signoff/ccl.toml --only lock,design,bench` |
 | `make model-test` | the reference model against a plain flood fill (pytest) |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
@@ -74,7 +75,7 @@ and `rumur` for the protocol models (Debian package `rumur`).
 | `make synth floorplan place cts route final` | the flow, one saved database per stage under `build/ccl` |
 | `make check-floorplan check-place report-timing` | the flow's own checks on a database (`CHECK_ODB=`) |
 | `make xprop-netlist NETLIST=build/ccl/1_2_yosys.v` | four-state reset simulation of a netlist in Icarus |
-| `make signoff` | the whole flow and `signoff run signoff/ccl.toml` |
+| `make signoff` | the whole flow, `signoff run signoff/ccl.toml`, then the project's own checks (`make own-checks`) |
 
 CI runs `.ci/run`, which installs the Python packages and calls `make ci`. A stage of the flow is redone when
 the content of its inputs changes. `build/` may be a link to a cache folder.
