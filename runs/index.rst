@@ -12,6 +12,7 @@ Run   RTL commit Stage reached   Setup WNS  Setup TNS  Hold WNS   Overflow DRC  
 P1    (working)  placement       -452.5 ps  -178.2 ns  not read   none     none  12,047 um2   trial_placement.rst
 P2    13f2ca0    placement       -1.7 ps    -1.7 ps    -16.1 ps   none     none  12,717 um2   trial_placement.rst
 C1    13f2ca0    clock tree      +3.8 ps    0          +10.6 ps   none     none  see record   trial_placement.rst
+G1    13f2ca0    global route    +1.2 ps    0          +15.0 ps   0        none  +0.2%        global_route.rst
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 
 The bench figures come from ``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants`` and
