@@ -13,14 +13,14 @@ The picture is the placed database of run P2 (RTL of commit 13f2ca0), drawn by `
 line memory along the north edge, label table banks along the south edge, front end in blue, back end in
 green, ingress in orange, ring and crossings in magenta, BIST in red, unnamed synthesis cells in white.
 
-**The design is not signed off.** It is placed and its clock tree is built; routing, the final views and the
-full sign-off run are open. The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** It is placed, its clock tree is built and it is globally routed; detailed
+routing, the final views and the full sign-off run are open. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 891 MHz (1,122 ps) at SS, 0.63 V, 100 C | setup WNS +3.8 ps after the clock tree (estimate) | C1 | 13f2ca0 |
+| core clock | 891 MHz (1,122 ps) at SS, 0.63 V, 100 C | setup WNS +3.8 ps after the clock tree, +1.2 ps after global route (estimates) | C1, G1 | 13f2ca0 |
 | hold, fast corner | 10 ps uncertainty | hold WNS +10.6 ps after the clock tree (estimate) | C1 | 13f2ca0 |
 | placed timing | WNS no worse than -56 ps | -1.7 ps (func and bist) | P2 | 13f2ca0 |
 | ring clock | 200 MHz, asynchronous | constrained, crossings bounded; not yet timed after routing | P2 | 13f2ca0 |
@@ -33,7 +33,7 @@ full sign-off run are open. The open items are listed in `signoff/pending` and b
 | utilization | 54%, rectangle near 2:1 | 49.8% after the clock tree on a 324 x 162 um core (2:1) | C1 | 13f2ca0 |
 | SRAM path setup slack | 30 ps with collars | 3.8 ps on the table read-modify-write: open | C1 | 13f2ca0 |
 | scan | 16 chains of at most 700 flops | 13,624 scan flops swapped, chains not stitched: open | P2 | 13f2ca0 |
-| signals | M1 to M7 | routing limited to M7 in the flow; not routed yet | | |
+| signals | M1 to M7 | globally routed on M2 to M7, no overflow; detailed routing not finished | G1 | 13f2ca0 |
 | static IR drop | 3% per rail | not measured yet | | |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; 99.65% lines, 99.13% branches; 27 of 30 and 17 of 20 | bench | 6f79e2b |
 | protocol model | no error, each model under 5 minutes | no error; 160 s and 43 s | `make model` | 89db490 |
