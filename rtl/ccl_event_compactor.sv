@@ -214,8 +214,10 @@ module ccl_event_compactor
   always_ff @(posedge clk) begin
     ev_valid <= valid_7 & ~reset;
     ev_y <= line_7;
-    ev_merge_count <= pair_count_7;
-    ev_fold_count <= group_count_7;
+    // counts are zero between events, because the queues' pointer arithmetic
+    // must not see the power-up values of the pipeline
+    ev_merge_count <= valid_7 ? pair_count_7 : 5'd0;
+    ev_fold_count <= valid_7 ? group_count_7 : 5'd0;
     for (int lane = 0; lane < MERGE_LANES; lane++) begin
       ev_merge_from[lane] <= pair_from_lane[lane];
       ev_merge_to[lane] <= pair_to_lane[lane];

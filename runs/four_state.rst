@@ -31,5 +31,15 @@ synthesized from it, in a clean checkout, fails again, later and on the descript
     xprop: 5000 core and 1122 ring cycles, 13162 violations
     XPROP FAIL: netlist, unknown or missing outputs after reset (149 s)
 
-The cause of this second failure is not found yet, so the check stands as an open item. It runs in
-``make signoff`` with the project's other own checks.
+The first reset flop to go unknown was ``u_back.fold_queue.write_pointer[1]``, on the first clock edge after
+reset: its next state is ``n | ~n`` in gates, where ``n`` comes from the event counts of the compactor, which
+have no reset and are masked by the push valid only inside the pointer arithmetic that synthesis merges. The
+counts now read zero between events. A synthesis of the changed RTL with the flow's synthesis steps, in a
+scratch folder, passed::
+
+    xprop: 817 core and 183 ring cycles, 0 violations
+    XPROP PASS
+
+Unreset labels still reach the table bank grant behind a valid (the fold queue's head once it is empty,
+resolve's collect label while resolve is idle), so a later mapping could expose them again. The check runs
+in ``make signoff`` with the project's other own checks.

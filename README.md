@@ -53,11 +53,12 @@ The runs are recorded in `runs/`.
   fold-credit stalls at admission, since the fold queue drains one fold per cycle.
 - The cell count is twice the planned 50,000 (the function is unchanged; the specification gives the size
   as built).
-- The four-state reset simulation of the synthesized netlist (`make xprop-netlist`) fails: on commit
-  13f2ca0 two kinds of unknown power-up value reached control logic in gate simulation, and commit 993213d
-  removes both, but its netlist still shows `m_desc_tvalid` unknown from 687,786 ps and `s_mask_tready` from
-  690,030 ps. The cause is not found yet. The check runs in `make signoff`, not in CI. Icarus does not
-  compile the RTL as written, so the four-state run is made on the netlist.
+- The four-state reset simulation of the synthesized netlist (`make xprop-netlist`) failed on commits
+  13f2ca0 and 993213d, on unknown power-up values that gate simulation could not resolve. Commit 993213d and
+  the commit after it remove the three causes; the check passed on a synthesis of that RTL with the flow's
+  synthesis steps in a scratch folder, and runs in `make signoff`, not in CI. Unreset labels still reach the
+  table bank grant behind a valid, so another mapping could expose them again. Icarus does not compile the
+  RTL as written, so the four-state run is made on the netlist.
 
 ## Using the repository
 
