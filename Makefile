@@ -28,6 +28,9 @@ include flow.mk
 # four-state reset simulation
 include tests/xprop/xprop.mk
 
+# scan stitching and shift simulation
+include tests/scan/scan.mk
+
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 

@@ -32,7 +32,7 @@ routing, the final views and the full sign-off run are open. The open items are 
 | SLVT share | at most 35% of cells | 21.8% synthesized, 15.8% after the clock tree | C1 | 13f2ca0 |
 | utilization | 54%, rectangle near 2:1 | 49.8% after the clock tree on a 324 x 162 um core (2:1) | C1 | 13f2ca0 |
 | SRAM path setup slack | 30 ps with collars | 3.8 ps on the table read-modify-write: open | C1 | 13f2ca0 |
-| scan | 16 chains of at most 700 flops | 13,624 scan flops swapped, chains not stitched: open | P2 | 13f2ca0 |
+| scan | 16 chains of at most 700 flops | 13,624 scan flops; 15 chains of 895 to 896 and one of 187 on a stitched copy: open | P2 | 13f2ca0 |
 | signals | M1 to M7 | globally routed on M2 to M7, no overflow; detailed routing not finished | G1 | 13f2ca0 |
 | static IR drop | 3% per rail | not measured yet | | |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; 99.65% lines, 99.13% branches; 27 of 30 and 17 of 20 | bench | 6f79e2b |
@@ -44,9 +44,10 @@ The runs are recorded in `runs/`.
 ### Open
 
 - Routing, antenna repair, fill, GDS and the complete sign-off run in every mode.
-- Scan stitching: 13,624 scan flops need at least 20 chains of 700, so the 16-chain target cannot be met by
-  the design as it stands. The chain list, the scan shift simulation and `[[inserted]]` ports follow the
-  stitching.
+- Scan: 13,624 scan flops need at least 20 chains of 700, so the 16-chain target cannot be met by the design
+  as it stands. `make scan-stitch` stitches a copy of the placed database by location into 15 chains of 895
+  to 896 flops on `clk` and one of 187 on `ring_clk`, and `make scan-shift` shifts a pattern through every
+  chain; the flow itself does not stitch yet, so the chain list is not a hand-off view yet.
 - The label table's read-modify-write keeps 3.8 ps of setup slack after the clock tree, short of the 30 ps
   that every functional SRAM path must keep with the collars in place.
 - Throughput 0.9229 meets the 0.9 acceptance bar but not the 0.931 that 64 planes in 5 ms need. The loss is
@@ -76,6 +77,7 @@ and `rumur` for the protocol models (Debian package `rumur`).
 | `make synth floorplan place cts route final` | the flow, one saved database per stage under `build/ccl` |
 | `make check-floorplan check-place report-timing` | the flow's own checks on a database (`CHECK_ODB=`) |
 | `make xprop-netlist NETLIST=build/ccl/1_2_yosys.v` | four-state reset simulation of a netlist in Icarus |
+| `make scan-stitch scan-shift` | scan chains on a copy of the placed database, and a shift through every chain |
 | `make signoff` | the whole flow, `signoff run signoff/ccl.toml`, then the project's own checks (`make own-checks`) |
 
 CI runs `.ci/run`, which installs the Python packages and calls `make ci`. A stage of the flow is redone when
@@ -90,6 +92,7 @@ the content of its inputs changes. `build/` may be a link to a cache folder.
 | `model/` | the Python reference model, its tests, and `model/murphi/` with the protocol models |
 | `tests/cases/` | generated cases and expected records, with their generator; a bad floorplan setting for the floorplan check |
 | `tests/xprop/` | the four-state reset simulation |
+| `tests/scan/` | the scan shift simulation |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
 | `flow/` | the flow: `flow/ccl/` for the block's settings and scripts, `flow/lib/` for shared Tcl |
 | `scripts/` | the floorplan check, the CI driver and the layout picture |
