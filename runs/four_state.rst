@@ -40,6 +40,13 @@ scratch folder, passed::
     xprop: 817 core and 183 ring cycles, 0 violations
     XPROP PASS
 
+The netlist that the flow synthesized from commit b748919 in a clean checkout passed as well::
+
+    xprop: descriptor label 0 pixels 8 x 0..3 y 0..1 plane 0
+    xprop: end of plane objects 1 labels 1 overflow 0 errors 0000 plane 0
+    xprop: 817 core and 183 ring cycles, 0 violations
+    XPROP PASS: netlist, control outputs known after reset (49 s)
+
 Unreset labels still reach the table bank grant behind a valid (the fold queue's head once it is empty,
 resolve's collect label while resolve is idle), so a later mapping could expose them again. The check runs
-in ``make signoff`` with the project's other own checks.
+in CI on the netlist that CI synthesizes, and in ``make signoff`` with the project's other own checks.

@@ -32,6 +32,7 @@ function_pid=$!
 step model-test python3 -m pytest -q model
 step flow-place make --no-print-directory ci-place
 step early signoff run signoff/ccl.toml --early build/ccl/3_place.odb --out build/signoff/ci-early
+step xprop make --no-print-directory xprop-netlist NETLIST=build/ccl/1_2_yosys.v
 
 wait_function() {
   wait "$function_pid"

@@ -56,8 +56,8 @@ The runs are recorded in `runs/`.
   as built).
 - The four-state reset simulation of the synthesized netlist (`make xprop-netlist`) failed on commits
   13f2ca0 and 993213d, on unknown power-up values that gate simulation could not resolve. Commit 993213d and
-  the commit after it remove the three causes; the check passed on a synthesis of that RTL with the flow's
-  synthesis steps in a scratch folder, and runs in `make signoff`, not in CI. Unreset labels still reach the
+  the commit after it remove the three causes; the check passes on the netlist that the flow synthesizes from commit
+  b748919 in a clean checkout, and runs in CI and in `make signoff`. Unreset labels still reach the
   table bank grant behind a valid, so another mapping could expose them again. Icarus does not compile the
   RTL as written, so the four-state run is made on the netlist.
 
@@ -69,7 +69,7 @@ and `rumur` for the protocol models (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through `signoff`, the flow through detailed placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, bench, coverage and mutants through `signoff`, the flow through detailed placement with its checks, `signoff run --early` on the placed database, and the four-state reset run of the synthesized netlist |
 | `make bench` | `signoff run signoff/ccl.toml --only lock,design,bench` |
 | `make model-test` | the reference model against a plain flood fill (pytest) |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
