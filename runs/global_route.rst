@@ -28,5 +28,7 @@ Global routing leaves most of the upper layers free, so congestion is not what l
 the macro pairs. The setup slack on the read-modify-write is still far from the 30 ps that the specification
 asks of every functional SRAM path.
 
-Detailed routing was started on this database and had reached 40% of its first pass, with 6,764 violations
-open in that pass, when this record was written; its result is not part of this record.
+Detailed routing was started on this database and stopped by hand before it could finish. Its first pass
+ended with ``[INFO DRT-0199] Number of violations = 33869`` after about 45 minutes on 6 threads (the machine
+was shared with other runs), and the second pass stood at 30% with 25,461 violations when it was stopped. No
+routed database came out of it, and no figure of it is used elsewhere.
