@@ -13,6 +13,7 @@ P1    (working)  placement       -452.5 ps  -178.2 ns  not read   none     none 
 P2    13f2ca0    placement       -1.7 ps    -1.7 ps    -16.1 ps   none     none  12,717 um2   trial_placement.rst
 C1    13f2ca0    clock tree      +3.8 ps    0          +10.6 ps   none     none  see record   trial_placement.rst
 G1    13f2ca0    global route    +1.2 ps    0          +15.0 ps   0        none  +0.2%        global_route.rst
+P3    b748919    placement       -10.2 ps   -15.7 ps   -11.2 ps   none     none  not read     trial_placement.rst
 S1    13f2ca0    scan (copy)     not timed  not timed  not timed  none     none  unchanged    scan_stitch.rst
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 

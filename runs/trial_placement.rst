@@ -82,6 +82,21 @@ Cells after the stage not read  94,057    101,315
 Utilization           not read  48.3%     49.8%
 ===================== ========= ========= =========
 
+Placement of the current RTL
+----------------------------
+
+Run P3 is the placement that CI made of commit b748919 (the three four-state fixes and ``test_mode`` on the
+collar gates) in a clean checkout, read by ``make report-timing``::
+
+    ccl_func setup (slow corner): WNS -10.2 ps, TNS -15.7 ps
+         -10.2 ps  22 stages  u_back.label_table.g_bank[0].bank.ram.u_macro/rd_out[14]
+                              -> u_back.label_table.g_bank[3].bank.ram.u_macro/wd_in[29]
+    ccl_func hold (fast corner): WNS -11.2 ps, TNS -501.6 ps
+    ccl_shift setup (slow corner): WNS 6952.8 ps, TNS 0.0 ps
+
+The same read-modify-write path limits it, three stages longer than in P2; it has not been taken through the
+clock tree.
+
 Open after these runs
 ---------------------
 

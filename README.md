@@ -22,7 +22,7 @@ routing, the final views and the full sign-off run are open. The open items are 
 |---|---|---|---|---|
 | core clock | 891 MHz (1,122 ps) at SS, 0.63 V, 100 C | setup WNS +3.8 ps after the clock tree, +1.2 ps after global route (estimates) | C1, G1 | 13f2ca0 |
 | hold, fast corner | 10 ps uncertainty | hold WNS +10.6 ps after the clock tree (estimate) | C1 | 13f2ca0 |
-| placed timing | WNS no worse than -56 ps | -1.7 ps (func and bist) | P2 | 13f2ca0 |
+| placed timing | WNS no worse than -56 ps | -1.7 ps (func and bist); -10.2 ps on the current RTL | P2, P3 | 13f2ca0, b748919 |
 | ring clock | 200 MHz, asynchronous | constrained, crossings bounded; not yet timed after routing | P2 | 13f2ca0 |
 | scan shift | 100 MHz | setup WNS +6,772 ps, hold +10.6 ps after the clock tree | C1 | 13f2ca0 |
 | sustained throughput | 0.9 words per cycle | 0.9229 (`FIGURE words_per_cycle`, RTL bench) | bench | 6f79e2b |
@@ -39,7 +39,8 @@ routing, the final views and the full sign-off run are open. The open items are 
 | protocol model | no error, each model under 5 minutes | no error; 160 s and 43 s | `make model` | 89db490 |
 
 Figures marked as estimates rest on placement parasitics and on the typical-only SRAM timing views.
-The runs are recorded in `runs/`.
+The runs are recorded in `runs/`. The clock tree and global route figures come from the RTL of commit
+13f2ca0; the current RTL (three changes for the four-state check) has been placed (P3) but not taken further.
 
 ### Open
 
