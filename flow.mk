@@ -2,7 +2,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 CCL_BUILD ?= build/ccl
-CCL_THREADS ?= 6
+CCL_THREADS ?= 8
 
 include flow/ccl/plan.mk
 
@@ -50,19 +50,20 @@ CCL_SYNTH_INPUTS = $(CCL_COMMON) flow/ccl/synth.mk $(CCL_RTL) flow/lib/scan_swap
 CCL_FLOORPLAN_INPUTS = $(CCL_COMMON) flow/ccl/plan.mk flow/ccl/floorplan.mk flow/ccl/macros.tcl \
 	flow/ccl/power.tcl flow/ccl/flow.sdc constraints/ccl.sdc
 CCL_PLACE_INPUTS = $(CCL_COMMON) flow/ccl/plan.mk flow/ccl/place.mk flow/ccl/pins.tcl \
-	flow/lib/wire_rc.tcl flow/lib/supplies.tcl
+	flow/lib/wire_rc.tcl flow/lib/supplies.tcl flow/lib/scan_stitch.tcl flow/ccl/post_global_place.tcl
 CCL_CTS_INPUTS = $(CCL_COMMON) flow/ccl/cts.mk flow/ccl/cts_pre.tcl flow/ccl/cts_post.tcl \
 	flow/lib/wire_rc.tcl flow/ccl/flow.sdc constraints/ccl.sdc
 CCL_ROUTE_INPUTS = $(CCL_COMMON) flow/ccl/route.mk flow/lib/supplies.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final ci-place check-floorplan check-place report-timing flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final ci-place check-floorplan check-place report-timing flow-clean FORCE
 
 synth: $(CCL_BUILD)/1_synth.odb
 floorplan: $(CCL_BUILD)/2_floorplan.odb
 place: $(PLACED_ODB)
 cts: $(CCL_BUILD)/4_cts.odb
+grt: $(CCL_BUILD)/5_1_grt.odb
 route: $(CCL_BUILD)/5_route.odb
 final: $(CCL_BUILD)/6_final.odb
 
@@ -107,8 +108,11 @@ $(CCL_BUILD)/4_cts.odb: $(CCL_STAMPS)/cts.sum
 $(CCL_STAMPS)/route.sum: $(CCL_BUILD)/4_cts.odb $(CCL_ROUTE_INPUTS) FORCE
 	$(call ccl_stamp,,,$(CCL_BUILD)/4_cts.odb $(CCL_BUILD)/4_cts.sdc)
 
-$(CCL_BUILD)/5_route.odb: $(CCL_STAMPS)/route.sum
-	$(call ccl_orfs,route,do-route)
+$(CCL_BUILD)/5_1_grt.odb: $(CCL_STAMPS)/route.sum
+	$(call ccl_orfs,global-route,do-5_1_grt)
+
+$(CCL_BUILD)/5_route.odb: $(CCL_BUILD)/5_1_grt.odb
+	$(call ccl_orfs,detail-route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(CCL_BUILD)/6_final.odb: $(CCL_BUILD)/5_route.odb
 	$(call ccl_orfs,final,do-finish)

@@ -129,12 +129,22 @@ set_input_delay {*}$ring_reference -min 0 $ring_inputs
 set_output_delay {*}$ring_reference -max 2500 $ring_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_outputs
 
-# scan ports, on the core clock until the chains are stitched
+# scan ports: chains 0 to 14 hold clk flops, chain 15 the ring_clk flops
+# (flow/lib/scan_stitch.tcl), so each port pair counts from its own clock
 set scan_budget [expr {0.3 * $clk_period}]
-set_input_delay {*}$core_reference -max $scan_budget $scan_inputs
-set_input_delay {*}$core_reference -min 0 $scan_inputs
-set_output_delay {*}$core_reference -max $scan_budget $scan_outputs
-set_output_delay {*}$core_reference -min 0 $scan_outputs
+set ring_scan_budget [expr {0.3 * $ring_period}]
+set ring_scan_inputs [ccl_ports {scan_in[15]}]
+set ring_scan_outputs [ccl_ports {scan_out[15]}]
+set core_scan_inputs [ccl_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [ccl_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_reference -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_output_delay {*}$core_reference -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+set_input_delay {*}$ring_reference -max $ring_scan_budget $ring_scan_inputs
+set_input_delay {*}$ring_reference -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_reference -max $ring_scan_budget $ring_scan_outputs
+set_output_delay {*}$ring_reference -min 0 $ring_scan_outputs
 
 # crossings
 set crossing_bound $clk_period

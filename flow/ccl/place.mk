@@ -4,7 +4,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(CCL_FLOW)/lib/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(CCL_FLOW)/ccl/post_global_place.tcl
 export POST_RESIZE_TCL = $(CCL_FLOW)/lib/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(CCL_FLOW)/lib/supplies.tcl
 
