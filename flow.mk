@@ -53,7 +53,7 @@ CCL_PLACE_INPUTS = $(CCL_COMMON) flow/ccl/plan.mk flow/ccl/place.mk flow/ccl/pin
 	flow/lib/wire_rc.tcl flow/lib/supplies.tcl flow/lib/scan_stitch.tcl flow/ccl/post_global_place.tcl
 CCL_CTS_INPUTS = $(CCL_COMMON) flow/ccl/cts.mk flow/ccl/cts_pre.tcl flow/ccl/cts_post.tcl \
 	flow/lib/wire_rc.tcl flow/ccl/flow.sdc constraints/ccl.sdc
-CCL_ROUTE_INPUTS = $(CCL_COMMON) flow/ccl/route.mk flow/lib/supplies.tcl
+CCL_ROUTE_INPUTS = $(CCL_COMMON) flow/ccl/route.mk flow/ccl/global_route.tcl flow/lib/supplies.tcl
 
 .DELETE_ON_ERROR:
 

@@ -159,8 +159,9 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Requests and acknowledges between clk and ring_clk pass two-flop synchronizers.
-# Their first stages are bounded to one core period and have no hold check.
-set synchronizers [ccl_registers {*_sync.first_stage*}]
+# The data inputs of their first stages are bounded to one core period and have
+# no hold check. The scan inputs of the same flops keep their normal checks.
+set synchronizers [get_pins -of_objects [ccl_registers {*_sync.first_stage*}] -filter "name == D"]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $synchronizers
 set_false_path -hold -from [get_clocks ring_clk] -to $synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $synchronizers

@@ -19,11 +19,13 @@ Liberty                         Timing model of the block at the slow, typical a
 Netlist                         Scan-inserted Verilog netlist of the routed block
 SPEF                            Extracted parasitics of the routed block
 SDC                             Constraints for ``func``, ``shift`` and ``bist``
-Chain list                      The 16 scan chains, with the flops of each in shift order
+Chain list                      The 16 scan chains, with the flops of each in shift order and polarity
 Register map                    The ring registers (``doc/interface.rst``)
 =============================== ==================================================================
 
-The views are built by ``make`` from the final routed database. The two SRAM macro views of the kit are
+The views are built by ``make handoff`` from the final routed database into ``build/handoff``, after
+``signoff run`` has extracted the parasitics. Each Liberty model is written in an OpenROAD session of its
+own corner, with no driving cell on the clock ports. The two SRAM macro views of the kit are
 typical-only, and all timing figures that include an SRAM path are estimates.
 
 Clocks
@@ -109,9 +111,13 @@ shift 1               1            10 / 10 ns   Scan shift at 100 MHz on both cl
 bist  0               0            1.122 / 5 ns March C- on all macros, started over the ring
 ===== =============== ============ ============ ==========================================================
 
-Every flop, the collar flops included, is a scan flop. The flops are stitched into 16 chains of at most 700
-flops, by location, between ``scan_in[k]`` and ``scan_out[k]``. The ``ring_clk`` flops form a chain of
-their own, and no chain mixes clocks. The ASAP7 scan flop has only an inverted output, so a value is inverted
+Every flop, the collar flops included, is a scan flop, except the two flops of each reset synchronizer,
+which have an asynchronous set that no scan flop of the kit offers. The flops are stitched by location after
+global placement between ``scan_in[k]`` and ``scan_out[k]``: chains 0 to 14 hold the ``clk`` flops and
+chain 15 the ``ring_clk`` flops, so no chain mixes clocks. The specification asks for chains of at most 700
+flops, which 16 chains cannot give for the 13,611 scan flops of the design, so the ``clk`` chains are about
+895 flops long. The chain list (``views/scan_chains.txt``, written by ``flow/lib/scan_stitch.tcl``) gives
+each flop's chain, position and polarity. The ASAP7 scan flop has only an inverted output, so a value is inverted
 at every flop along a chain, and the pattern tool must take the polarity of each position from the chain
 list. ``test_mode`` drives the test enable of the collar clock gates without passing a flop, which keeps all
 flops clocked during shift and capture. In capture the collar multiplexers follow the scanned value of their

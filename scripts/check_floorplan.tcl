@@ -2,14 +2,22 @@
 # with CCL_ODB (the database) and CCL_PLAN (the settings file) in the environment.
 
 set failures 0
+set open_items 0
 
 proc pass {message} {
   puts "pass  $message"
 }
 
-proc fail {message} {
-  incr ::failures
-  puts "FAIL  $message"
+# A miss whose key stands in signoff/pending is reported as open and does not
+# fail the run, as with the sign-off command's own items.
+proc fail {message {key ""}} {
+  if {$key ne "" && $key in $::pending} {
+    incr ::open_items
+    puts "OPEN  $message (signoff/pending: $key)"
+  } else {
+    incr ::failures
+    puts "FAIL  $message"
+  }
 }
 
 proc near {a b {tolerance 0.01}} {
@@ -36,6 +44,15 @@ foreach name {CCL_ODB CCL_PLAN} {
 }
 set plan [read_settings $::env(CCL_PLAN)]
 set root [file dirname [file dirname [file normalize [info script]]]]
+
+set pending {}
+set file [open [file join $root signoff pending]]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s} $line -> key]} {
+    lappend pending $key
+  }
+}
+close $file
 set config [read_settings [file join $root flow ccl config.mk]]
 foreach name {CCL_CORE_AREA CCL_UTILIZATION_TARGET CCL_MACRO_KEEPOUT CCL_LINE_CHANNEL CCL_TABLE_CHANNEL
               CCL_PINS_WEST CCL_PINS_EAST CCL_PINS_SOUTH CCL_PINS_NORTH CCL_PIN_LAYER_HORIZONTAL
@@ -355,8 +372,181 @@ if {$limit_layer eq ""} {
   }
 }
 
+# outline near 2:1
+set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
+set summary [format "aspect ratio %.2f:1 (core), target 2:1 within 10%%" $aspect]
+if {abs($aspect / 2.0 - 1.0) <= 0.1} {
+  pass $summary
+} else {
+  fail $summary
+}
+
+# SLVT share of the cells, fill, decap and taps aside
+set slvt 0
+foreach inst $cells {
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / [llength $cells]}]
+set summary [format "SLVT %.1f%% of %d cells, at most 35%%" $share [llength $cells]]
+if {$share <= 35.0} {
+  pass $summary
+} else {
+  fail $summary slvt_share
+}
+
+# scan chains, traced from scan_in through buffers and inverters to scan_out
+proc clock_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [clock_port [[$inst findITerm CLK] getNet]]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      return [clock_port [[$inst findITerm A] getNet]]
+    }
+  }
+  return undriven
+}
+
+proc net_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The scan inputs and scan outputs that a net reaches, directly or through
+# buffers and inverters (hold buffers sit in the chains; a functional buffer on
+# a flop's output reaches none).
+proc scan_loads {net {depth 0}} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  if {$depth > 20} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set output [net_output $inst]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_loads $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+set plain_flops {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan_flops
+  } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} {
+    lappend plain_flops "[$inst getName] ($master)"
+  }
+}
+if {[llength $plain_flops] == 0} {
+  pass "full scan: $scan_flops scan flops, no flop without scan"
+} else {
+  foreach flop $plain_flops {
+    puts "      without scan: $flop"
+  }
+  fail "full scan: [llength $plain_flops] flops without scan beside $scan_flops scan flops" full_scan
+}
+
+set chained 0
+set chain_problems {}
+set lengths {}
+set scan_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    dict set scan_inputs $index $bterm
+  }
+}
+foreach index [lsort -integer [dict keys $scan_inputs]] {
+  set net [[dict get $scan_inputs $index] getNet]
+  set length 0
+  set clocks {}
+  set ended ""
+  while {$ended eq ""} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set ended [expr {[llength $loads] == 0 ? "an open after $length flops" : "a fork after $length flops"}]
+      if {[llength $loads] > 1} {
+        foreach load $loads {
+          lassign $load kind object
+          puts "      chain $index, fork at [$net getName]: $kind [expr {$kind eq "flop" ? [$object getName] : $object}]"
+        }
+      }
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      set ended $object
+      break
+    }
+    incr length
+    lappend clocks [clock_port [[$object findITerm CLK] getNet]]
+    set net [net_output $object]
+    if {$net eq "NULL" || $length > $scan_flops} {
+      set ended "an open after $length flops"
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  incr chained $length
+  lappend lengths $length
+  if {$ended ne "scan_out\[$index\]"} {
+    lappend chain_problems "chain $index ends at '$ended'"
+  }
+  if {[llength $clocks] != 1} {
+    lappend chain_problems "chain $index mixes clocks $clocks"
+  }
+  puts [format "chain %2d: %4d flops on %s" $index $length [join $clocks ,]]
+}
+if {[llength $lengths] == 0} {
+  fail "scan: no scan_in port"
+} elseif {[llength $chain_problems] > 0 || $chained != $scan_flops} {
+  fail "scan: [join $chain_problems {, }]; $chained of $scan_flops scan flops on a chain"
+} else {
+  pass "scan: every chain runs from scan_in to its scan_out on one clock, $chained scan flops in all"
+}
+set longest [tcl::mathfunc::max {*}[concat 0 $lengths]]
+set summary "scan: [llength $lengths] chains, the longest $longest flops; target 16 chains of at most 700"
+if {[llength $lengths] == 16 && $longest <= 700} {
+  pass $summary
+} else {
+  fail $summary scan_chains
+}
+
 if {$failures > 0} {
-  puts "check_floorplan: $failures failures on $::env(CCL_ODB)"
+  puts "check_floorplan: $failures failures and $open_items open items on $::env(CCL_ODB)"
   exit 1
+}
+if {$open_items > 0} {
+  puts "check_floorplan: no failure, $open_items open items listed in signoff/pending, on $::env(CCL_ODB)"
+  exit 0
 }
 puts "check_floorplan: all checks pass on $::env(CCL_ODB)"

@@ -284,7 +284,7 @@ foreach {clock count} $chain_clocks {
 
 # stitch: scan_in[k], then SI of each flop from the QN of the one before, then scan_out[k]
 set chain_list [open $chain_file w]
-puts $chain_list "chain\tclock\tposition\tinstance\tpolarity"
+puts $chain_list "# written by flow/lib/scan_stitch.tcl, one scan cell a row: chain, clock, position (1 next to scan_in), instance, polarity"
 set index 0
 foreach chain $chains {
   lassign $chain clock order
