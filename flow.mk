@@ -46,7 +46,10 @@ define ccl_stamp
 endef
 
 CCL_COMMON = flow/ccl/config.mk
-CCL_SYNTH_INPUTS = $(CCL_COMMON) flow/ccl/synth.mk $(CCL_RTL) flow/lib/scan_swap.tcl
+# ORFS keeps the SDC as read at synthesis (1_synth.sdc) for every later stage,
+# so a change of the constraints reruns synthesis.
+CCL_SYNTH_INPUTS = $(CCL_COMMON) flow/ccl/synth.mk $(CCL_RTL) flow/lib/scan_swap.tcl \
+	flow/ccl/flow.sdc constraints/ccl.sdc
 CCL_FLOORPLAN_INPUTS = $(CCL_COMMON) flow/ccl/plan.mk flow/ccl/floorplan.mk flow/ccl/macros.tcl \
 	flow/ccl/power.tcl flow/ccl/flow.sdc constraints/ccl.sdc
 CCL_PLACE_INPUTS = $(CCL_COMMON) flow/ccl/plan.mk flow/ccl/place.mk flow/ccl/pins.tcl \
