@@ -254,14 +254,15 @@ Walk        Return the entry and write back the initial state         Resolve
 Init        Write the initial state to every row                      Sweep after reset and BIST
 =========== ========================================================= ==================================
 
-The macro has one port, and a cycle in which a bank writes back cannot also read. A request to the row
-being written takes the entry from that port's combining register instead of the macro, so a row of
-operations on one label issues one per cycle. The entry is taken as written, never as read, and this holds
-for every kind of request. A request to another row waits one cycle. When both ports ask for one bank in
-the same cycle, the access port goes first while the plane streams and the fold port goes first during
-resolve. A winner that has to wait keeps the bank, so the union engine is never starved. Operations on one
-entry take effect in the order in which its bank accepts them. The initialisation sweep has the table to
-itself and writes one row per cycle in all eight banks.
+The macro has one port, and a cycle in which a bank writes back cannot also read. Each bank computes the
+entry it writes from its own read data, and a request to the row being written takes that entry from the
+bank's combining register instead of the macro, so a row of operations on one label issues one per cycle.
+The entry is taken as written, never as read, and this holds for every kind of request. A request to
+another row waits one cycle. When both ports ask for one bank in the same cycle, the access port goes first
+while the plane streams and the fold port goes first during resolve. A winner that has to wait keeps the
+bank, so the union engine is never starved. Operations on one entry take effect in the order in which its
+bank accepts them. The initialisation sweep has the table to itself and writes one row per cycle in all
+eight banks.
 
 One union engine serves one merge pair at a time, in four to five cycles. It finds both roots by pointer
 chasing, links the larger root under the smaller, moves the old root's count and box into the new root as

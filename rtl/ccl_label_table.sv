@@ -37,25 +37,24 @@ module ccl_label_table
 
   logic [7:0]       fold_grant;
   logic [7:0]       access_grant;
-  logic [7:0][1:0]  bank_source;
   logic [7:0][75:0] bank_rdata;
-
-  logic [1:0]  fold_source;
-  logic [1:0]  access_source;
+  logic [7:0][75:0] bank_held;
+  logic [7:0]       bank_combined;
 
   logic        fold_stage_valid;
-  logic        fold_stage_write;
+  logic [7:0]  fold_stage_writes;
   logic [10:0] fold_stage_label;
-  logic [75:0] fold_new_entry;
-  logic [75:0] fold_held_entry;
+  logic [2:0]  fold_stage_op;
+  logic [10:0] fold_stage_parent;
+  logic [64:0] fold_stage_stats;
 
   logic        access_stage_valid;
-  logic        access_stage_write;
+  logic [7:0]  access_stage_writes;
   logic [10:0] access_stage_label;
   logic [2:0]  access_stage_op;
+  logic [10:0] access_stage_parent;
+  logic [64:0] access_stage_stats;
   logic [75:0] access_old_entry;
-  logic [75:0] access_new_entry;
-  logic [75:0] access_held_entry;
 
   // initialisation sweep
   always_ff @(posedge clk) begin
@@ -87,14 +86,19 @@ module ccl_label_table
       .second_valid(access_valid),
       .second_label(access_label),
       .second_grant(access_grant[b]),
-      .grant_source(bank_source[b]),
-      .first_write(fold_stage_write),
+      .first_write(fold_stage_writes[b]),
       .first_write_label(fold_stage_label),
-      .first_write_entry(fold_new_entry),
-      .second_write(access_stage_write),
+      .first_write_op(fold_stage_op),
+      .first_write_parent(fold_stage_parent),
+      .first_write_stats(fold_stage_stats),
+      .second_write(access_stage_writes[b]),
       .second_write_label(access_stage_label),
-      .second_write_entry(access_new_entry),
+      .second_write_op(access_stage_op),
+      .second_write_parent(access_stage_parent),
+      .second_write_stats(access_stage_stats),
       .rdata(bank_rdata[b]),
+      .held_entry(bank_held[b]),
+      .stage_combined(bank_combined[b]),
       .bist(tb_bist),
       .bist_fail(tb_bist_fail[b])
     );
@@ -102,8 +106,6 @@ module ccl_label_table
 
   assign fold_ready = |fold_grant;
   assign access_ready = |access_grant;
-  assign fold_source = bank_source[fold_label[2:0]];
-  assign access_source = bank_source[access_label[2:0]];
 
   // fold port, fed by the fold queue or by resolve
   ccl_table_port fold_port (
@@ -115,16 +117,16 @@ module ccl_label_table
     .request_parent(11'd0),
     .request_stats(fold_stats),
     .grant(fold_ready),
-    .grant_source(fold_source),
     .bank_rdata(bank_rdata),
-    .held_first(fold_held_entry),
-    .held_second(access_held_entry),
+    .bank_held(bank_held),
+    .bank_combined(bank_combined),
     .stage_valid(fold_stage_valid),
-    .stage_write(fold_stage_write),
+    .stage_writes(fold_stage_writes),
     .stage_label(fold_stage_label),
-    .old_entry(),
-    .new_entry(fold_new_entry),
-    .held_entry(fold_held_entry)
+    .stage_op(fold_stage_op),
+    .stage_parent(fold_stage_parent),
+    .stage_stats(fold_stage_stats),
+    .old_entry()
   );
 
   // access port, fed by the union engine or by the walk
@@ -137,23 +139,17 @@ module ccl_label_table
     .request_parent(access_parent),
     .request_stats(access_stats),
     .grant(access_ready),
-    .grant_source(access_source),
     .bank_rdata(bank_rdata),
-    .held_first(fold_held_entry),
-    .held_second(access_held_entry),
+    .bank_held(bank_held),
+    .bank_combined(bank_combined),
     .stage_valid(access_stage_valid),
-    .stage_write(access_stage_write),
+    .stage_writes(access_stage_writes),
     .stage_label(access_stage_label),
-    .old_entry(access_old_entry),
-    .new_entry(access_new_entry),
-    .held_entry(access_held_entry)
+    .stage_op(access_stage_op),
+    .stage_parent(access_stage_parent),
+    .stage_stats(access_stage_stats),
+    .old_entry(access_old_entry)
   );
-
-  always_ff @(posedge clk) begin
-    if (access_valid && access_ready) begin
-      access_stage_op <= access_op;
-    end
-  end
 
   assign return_valid = access_stage_valid
                         && ((access_stage_op == OP_READ) || (access_stage_op == OP_LINK) || (access_stage_op == OP_WALK));

@@ -158,11 +158,24 @@ module ccl_union_engine (
     end
   end
 
+  // every case has its own compare, so the returned parent reaches a compare without waiting
+  // for the chase decision
   always_ff @(posedge clk) begin
     current_from <= current_from_next;
     current_to <= current_to_next;
-    from_below <= (current_from_next < current_to_next);
-    same_current <= (current_from_next == current_to_next);
+    if (taken[SOURCE_PAIR]) begin
+      from_below <= (next_from < next_to);
+      same_current <= (next_from == next_to);
+    end else if (chase_from) begin
+      from_below <= (returned_parent < current_to);
+      same_current <= (returned_parent == current_to);
+    end else if (chase_to) begin
+      from_below <= (current_from < returned_parent);
+      same_current <= (current_from == returned_parent);
+    end else begin
+      from_below <= (current_from < current_to);
+      same_current <= (current_from == current_to);
+    end
   end
   assign need_from = (first_parent_from != start_from) && (first_parent_from != low_root) && !sent_from;
   assign need_to = (first_parent_to != start_to) && (first_parent_to != low_root) && !sent_to;
