@@ -68,7 +68,7 @@ place: $(PLACED_ODB)
 cts: $(CCL_BUILD)/4_cts.odb
 grt: $(CCL_BUILD)/5_1_grt.odb
 route: $(CCL_BUILD)/5_route.odb
-final: $(CCL_BUILD)/6_final.odb
+final: $(CCL_BUILD)/6_final.odb $(CCL_BUILD)/6_final.gds
 
 # synthesis, then the scan flop swap
 $(CCL_STAMPS)/synth.sum: $(CCL_SYNTH_INPUTS) FORCE
@@ -119,6 +119,10 @@ $(CCL_BUILD)/5_route.odb: $(CCL_BUILD)/5_1_grt.odb
 
 $(CCL_BUILD)/6_final.odb: $(CCL_BUILD)/5_route.odb
 	$(call ccl_orfs,final,do-finish)
+
+# GDS streamed from the final database, with the macros' own layouts
+$(CCL_BUILD)/6_final.gds: $(CCL_BUILD)/6_final.odb
+	$(call ccl_orfs,gds,do-gds)
 
 # checks on a placed database
 CHECK_ODB ?= $(PLACED_ODB)
