@@ -6,16 +6,19 @@ lock,design,bench,coverage,mutants``. The figures below are from the RTL of comm
 changed the collar enable and the PE key masking, and its bench run (``--only lock,design,bench``) gave the
 same figures.
 
-==================================== ============= ============= ===============
-Figure                               13f2ca0       6f79e2b       bar
-==================================== ============= ============= ===============
-``bench_words_per_cycle``            0.9229        0.9229        at least 0.9
-``bench_bist_cycles``                2,883         2,883         at most 4,000
-lines covered                        not read      99.65%        90%
-branches covered                     not read      99.13%        90%
-mutants caught, general draw         25 of 30      27 of 30      26 of 30
-mutants caught, control draw         16 of 20      17 of 20      14 of 20
-==================================== ============= ============= ===============
+==================================== ============= ============= ============= ===============
+Figure                               13f2ca0       6f79e2b       990bcdc       bar
+==================================== ============= ============= ============= ===============
+``bench_words_per_cycle``            0.9229        0.9229        0.9229        at least 0.9
+``bench_bist_cycles``                2,883         2,883         2,883         at most 4,000
+lines covered                        not read      99.65%        99.65%        90%
+branches covered                     not read      99.13%        99.15%        90%
+mutants caught, general draw         25 of 30      27 of 30      28 of 30      26 of 30
+mutants caught, control draw         16 of 20      17 of 20      17 of 20      14 of 20
+==================================== ============= ============= ============= ===============
+
+The column 990bcdc is the CI run of that commit in a clean checkout (``.ci/run`` with an empty ``HOME``),
+which holds the frozen RTL of 2da2574 and the reset of resolve's object count.
 
 The first mutant run failed the general draw::
 
@@ -38,9 +41,10 @@ Still surviving, with the reason as far as it was worked out (no proof was run):
 - ``rtl/ccl_bist.sv:196``, the line memory BIST data bit inverted: write and expected data invert together,
   so March C- still passes, and no plane reads what BIST leaves in the line memory.
 - ``rtl/ccl_clock_gate.sv:8``, a collar clock gate enable stuck at 1: a power-saving enable whose extra
-  clocks load an idle operation.
-- Control draw ``rtl/ccl_bist.sv:168``, ``rtl/ccl_resolve.sv:245`` and ``rtl/ccl_ingress.sv:215``: not
-  examined yet.
+  clocks load an idle operation. In the run of 990bcdc the draw set this mutant aside instead.
+- Control draw ``rtl/ccl_bist.sv:168``, ``rtl/ccl_resolve.sv:248`` (``rtl/ccl_resolve.sv:245`` before the
+  reset of the object count moved it) and ``rtl/ccl_ingress.sv:215``: not examined yet, and no better test
+  has been written for them.
 
 Resolve cycles from ``+test=fences`` (last beat to end-of-plane record): 1,817 for 960 labels and 2,157 for
 2,048 labels; the four workload planes took 2,068, 1,880, 2,065 and 1,584. The workload planes took 68,804 to

@@ -341,6 +341,7 @@ if {$limit_layer eq ""} {
   set tech [ord::get_db_tech]
   set top_level [[$tech findLayer $top_layer] getRoutingLevel]
   set high 0
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -349,8 +350,10 @@ if {$limit_layer eq ""} {
     if {$wire eq "NULL"} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         incr high
         break
       }
