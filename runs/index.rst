@@ -2,9 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at 891 MHz. Slack is at the slow corner for setup and
-the fast corner for hold, in the ``func`` mode (``bist`` gave the same figures), from the flow's own timing
-report (``make report-timing``) on placement-estimated parasitics with typical-only SRAM views, so every
-figure is an estimate until sign-off extracts the routed layout. Area is standard-cell area without fill.
+the fast corner for hold, in the ``func`` mode (``bist`` gave the same figures). Runs up to F1 are read by
+the flow's own timing report (``make report-timing``) on placement-estimated parasitics; R1 is read by
+``signoff run`` on extracted parasitics, where hold is the worst of every mode and corner. The SRAM views are
+typical-only, so every figure that includes an SRAM path is an estimate. Area is standard-cell area without
+fill. P4 is the placement of commit 8789739 (RTL of b748919); R1 is its layout with the flow of 94c9905,
+made as described in ``first_full_run.rst``.
 
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 Run   RTL commit Stage reached   Setup WNS  Setup TNS  Hold WNS   Overflow DRC   Cell area    Record
@@ -15,6 +18,9 @@ C1    13f2ca0    clock tree      +3.8 ps    0          +10.6 ps   none     none 
 G1    13f2ca0    global route    +1.2 ps    0          +15.0 ps   0        none  +0.2%        global_route.rst
 P3    b748919    placement       -10.2 ps   -15.7 ps   -11.2 ps   none     none  not read     trial_placement.rst
 S1    13f2ca0    scan (copy)     not timed  not timed  not timed  none     none  unchanged    scan_stitch.rst
+P4    b748919    placement       -664.8 ps  -668.8 ps  -7.4 ps    none     none  not read     first_full_run.rst
+R1    b748919    sign-off        +3.5 ps    0          -10.8 ps   0        0     13,944 um2   first_full_run.rst
+F1    2da2574    global route    +5.9 ps    0          +4.1 ps    0        none  14,400 um2   first_full_run.rst
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 
 The bench figures come from ``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants`` and

@@ -32,3 +32,7 @@ one scan input opened (chain 5, position 400) it reported ``65 of 65 bits wrong`
 Not done yet: the flow does not run the stitch as its hook after global placement, so the routed layout will
 have no chains until it does; the scan pins are placed before the stitch; ``scan_in[15]`` and
 ``scan_out[15]`` are timed against ``clk`` in the SDC although their chain is on ``ring_clk``.
+
+Since commit 8789739 the flow itself stitches the chains after global placement, and the copy-based targets
+``make scan-stitch`` are gone; ``make scan-shift`` runs on the flow's final database and its chain list.
+On the routed database of run R1 it passed on all 16 chains (``first_full_run.rst``).

@@ -4,6 +4,7 @@ that did not pass and the main figures. Used for the run records in runs/."""
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -17,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("--items", type=int, default=6, help="items shown for each check that did not pass")
+    parser.add_argument("--paths", action="store_true", help="also the worst path of each timing report")
     arguments = parser.parse_args()
 
     try:
@@ -50,6 +52,46 @@ def main():
     for name in sorted(figures):
         if FIGURES.match(name):
             print(f"{name} = {figures[name]}")
+    if arguments.paths:
+        print()
+        print("worst path per mode, corner and check (from timing/MODE/CORNER/*.rpt)")
+        status = worst_paths(os.path.join(os.path.dirname(arguments.report), "timing"))
+        if status:
+            return status
+    return 0
+
+
+def worst_paths(folder):
+    """First path of each report: the worst one of its group."""
+    found = 0
+    for mode in sorted(os.listdir(folder)):
+        for corner in ("SS", "TT", "FF"):
+            for check in ("setup", "hold"):
+                path = os.path.join(folder, mode, corner, f"{check}.rpt")
+                if not os.path.exists(path):
+                    continue
+                worst = None
+                start = end = group = None
+                with open(path) as file:
+                    for line in file:
+                        if line.startswith("Startpoint:"):
+                            start = line.split()[1]
+                        elif line.startswith("Endpoint:"):
+                            end = line.split()[1]
+                        elif line.startswith("Path Group:"):
+                            group = line.split(":", 1)[1].strip()
+                        elif "slack (" in line:
+                            slack = float(line.split()[0])
+                            if worst is None or slack < worst[0]:
+                                worst = (slack, group, start, end)
+                if worst is None:
+                    print(f"signoff_summary: no path in {path}")
+                    return 1
+                found += 1
+                print(f"{mode:6s} {corner} {check:5s} {worst[0] * 1000:9.1f} ps  {worst[1]:10s} {worst[2]} -> {worst[3]}")
+    if found == 0:
+        print(f"signoff_summary: no timing report under {folder}")
+        return 1
     return 0
 
 
