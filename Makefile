@@ -70,8 +70,10 @@ HANDOFF := build/handoff
 
 handoff: final
 	@mkdir -p $(HANDOFF)
-	CCL_ODB=$(FINAL_ODB) CCL_OUT=$(HANDOFF) CCL_VIEW=physical FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit -no_splash -threads 4 flow/lib/handoff.tcl
+	for view in physical func shift bist; do \
+	  CCL_ODB=$(FINAL_ODB) CCL_OUT=$(HANDOFF) CCL_VIEW=$$view FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads 4 flow/lib/handoff.tcl || exit 1; \
+	done
 	for corner in slow typical fast; do \
 	  process=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
 	  cp build/signoff/ccl/parasitics/$$process.spef $(HANDOFF)/ccl_$$corner.spef || exit 1; \

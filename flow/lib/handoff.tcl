@@ -1,9 +1,10 @@
 # Hand-off views of the final database. Run by openroad with CCL_ODB, CCL_OUT and
-# CCL_VIEW in the environment. CCL_VIEW is "physical" (LEF abstract, netlist and
-# the SDC of each mode as read) or a corner: slow, typical or fast (Liberty
-# timing model of the func mode, from that corner's SPEF in CCL_SPEF). Each
-# corner runs in a session of its own, since with several corners loaded the
-# fast model takes the slow clock-to-output.
+# CCL_VIEW in the environment. CCL_VIEW is "physical" (LEF abstract and netlist),
+# a mode (func, shift or bist: its SDC as read, with every value resolved) or a
+# corner (slow, typical or fast: Liberty timing model of the func mode, from
+# that corner's SPEF in CCL_SPEF). Each view runs in a session of its own: read
+# constraints add up, and with several corners loaded the fast model takes the
+# slow clock-to-output.
 
 foreach name {CCL_ODB CCL_OUT CCL_VIEW FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -17,7 +18,7 @@ file mkdir $out
 
 read_db $::env(CCL_ODB)
 set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS typical TT fast FF physical SS} $view]
+set process [dict get {slow SS typical TT fast FF physical SS func SS shift SS bist SS} $view]
 foreach liberty [glob $library/asap7sc7p5t_*_{L,R,SL}VT_${process}_nldm_2*.lib*] {
   read_liberty $liberty
 }
@@ -28,10 +29,11 @@ set ::clock_tree_built 1
 if {$view eq "physical"} {
   write_abstract_lef -bloat_occupied_layers $out/ccl.lef
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/ccl.v
-  foreach mode {func shift bist} {
-    read_sdc $root/constraints/ccl_$mode.sdc
-    write_sdc -no_timestamp $out/ccl_$mode.sdc
-  }
+  exit
+}
+if {$view in {func shift bist}} {
+  read_sdc $root/constraints/ccl_$view.sdc
+  write_sdc -no_timestamp $out/ccl_$view.sdc
   exit
 }
 

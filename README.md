@@ -97,7 +97,7 @@ and `rumur` for the protocol models (Debian package `rumur`).
 | `make xprop-netlist NETLIST=build/ccl/1_2_yosys.v` | four-state reset simulation of a netlist in Icarus |
 | `make scan-shift` | shift simulation through every chain of the final database (`SCAN_ODB=` for another) |
 | `make sram-slack` | setup slack of every SRAM read and write path on the final database and sign-off's slow-corner SPEF |
-| `make views handoff` | renews the committed chain list; writes GDS, LEF, Liberty by corner, netlist, SPEF and SDC to `build/handoff` |
+| `make views handoff` | renews the committed chain list; writes GDS, LEF, Liberty by corner, netlist, SPEF and SDC to `build/handoff` (its script was run on R1's database for the LEF, netlist, SDC and slow-corner Liberty; the target as a whole has not been run) |
 | `make signoff` | the whole flow, `signoff run signoff/ccl.toml`, then the project's own checks (`make own-checks`: four-state run, floorplan and scan check, SRAM slack, scan shift) |
 
 CI runs `.ci/run`, which installs the Python packages and calls `make ci`. A stage of the flow is redone when
