@@ -141,14 +141,13 @@ after 507 hold buffers; antenna repair found no violation::
 
 ``make report-timing`` and ``make sram-slack`` on its stages, with placement estimates of the parasitics:
 
-========== ========== ========== =========== ========== =============================================
-Stage      func setup func hold  shift hold  SRAM worst Limiting SRAM path
-========== ========== ========== =========== ========== =============================================
-Placement  +41.4 ps   -8.4 ps    -1.7 ps     +41.4 ps   table bank 6 read
-Clock tree +3.6 ps    +3.7 ps    +3.7 ps     +5.9 ps    line memory 5 read to admission
-Global     +5.9 ps    +4.1 ps    +4.1 ps     +5.9 ps    line memory 5 read to admission
-route
-========== ========== ========== =========== ========== =============================================
+============ ========== ========== =========== ========== =============================================
+Stage        func setup func hold  shift hold  SRAM worst Limiting SRAM path
+============ ========== ========== =========== ========== =============================================
+Placement    +41.4 ps   -8.4 ps    -1.7 ps     +41.4 ps   table bank 6 read
+Clock tree   +3.6 ps    +3.7 ps    +3.7 ps     +5.9 ps    line memory 5 read to admission
+Global route +5.9 ps    +4.1 ps    +4.1 ps     +5.9 ps    line memory 5 read to admission
+============ ========== ========== =========== ========== =============================================
 
 After the tree, four SRAM read paths fall below 30 ps: line memory macros 4 and 5 into the admission
 unit's merge bound (+17.8 and +5.9 ps) and table banks 0 and 7 into the union engine (+20.9 and +29.2 ps).
