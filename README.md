@@ -54,8 +54,9 @@ typical-only timing views, so every SRAM figure is an estimate.
 | protocol model | no error, each model under 5 minutes | no error; 160 s and 43 s | `make model` | 89db490 | met |
 
 The runs are recorded in `runs/` (`runs/first_full_run.rst` for this pass). CI (`.ci/run` in a clean
-checkout of 990bcdc with an empty `HOME`) passed in about 39 minutes, 33 of them in the flow through
-placement, against an aim of 20.
+checkout with an empty `HOME`) passed on 990bcdc in about 39 minutes and on 7131296 in 43, of which the flow
+through placement took 33 and 37, against an aim of 20. The chain list of the second run equals
+`views/scan_chains.txt`.
 
 ### Open
 
