@@ -78,3 +78,9 @@ min = 0.9
 [[goal]]
 figure = "bench_bist_cycles"
 max = 4000
+
+# outline at 54% utilization, about 2:1, from the routed cell and macro area at
+# the RTL freeze (core 316.5 x 158.2 um with its margin); tightened if the RTL changes
+[[goal]]
+figure = "die_area_um2"
+max = 52200
