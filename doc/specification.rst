@@ -299,27 +299,37 @@ does not finish within five minutes.
    * - Messages (``ccl_messages``)
      - Operations between the front end, the queues, the union engine, the banks and the walk, with two
        words between admission and broadcast, in-order bank channels of depth two and a walk window of
-       two. The front end reserves bounds of 0 to 2 (solid words use the full bound) and pushes at most
-       the bound at once. An unexpected message is an error: a fold into a walked entry, a link of a
-       non-root or under a non-root, a compress of a root, a second walk read, a walk read while a fold to
-       that label is pending, and any access before initialisation. At walk start each object has one
+       two. The front end reserves bounds of 0 to 2 (solid words use the full bound). Any word in flight
+       may push merge pairs before its broadcast, up to what remains of its bound, and at its broadcast
+       the oldest word pushes at most one carry pair and returns the rest. A pair holds any two allocated
+       labels, in either order or equal, and an equal pair is dropped at the queue head with its credit
+       returned. An unexpected message is an error: a fold into a walked entry, a link of a non-root or
+       under a non-root, a compress of a root, a second walk read, a walk read while a fold to that label
+       is pending, an equal pair at the union engine, and any access before initialisation. At walk start each object has one
        root, its smallest label. Descriptors match the folds, one per object, pixels are conserved, the
-       table is clean after the walk, operations on one entry apply in order, free, reserved, queued and
-       returning credits add up to the depth, nothing deadlocks, and every credit comes back.
+       table is clean after the walk, operations on one entry apply in order, free, reserved (what remains
+       of the bounds of the words in flight), queued and returning credits add up to the depth, nothing
+       deadlocks, and every credit comes back.
      - Egress back-pressure, reset in mid-plane, the line memory and the PE row, plane numbers and
-       end-of-plane fields. The front end may send any pair of allocated labels, which is a superset of
-       what real words send. A plane has at most three words, four folds and three pairs, a fold is one
-       pixel, and the box is reduced to a one-dimensional extent.
+       end-of-plane fields. The front end may send any pair of allocated labels, and a younger word's early
+       pairs may come before an older word's, which is a superset of what real words send. A plane has at
+       most three words, three folds (three labels) and three pairs, a fold is one pixel, and the box is
+       reduced to a one-dimensional extent. With early pushes a fourth label does not finish within the
+       time limit.
    * - Pipeline (``ccl_pipeline``)
      - Single-port bank RAM read in one cycle and written in the next, with the port busy during the write
-       and finds that read without writing. Write-stage bypass, merge queue, fold queue with tail
+       and finds that read without writing. Write-stage bypass, merge queue whose head drops an equal pair
+       in any cycle, also while the union engine is busy, and gives any other pair, in either order, to
+       the idle union engine, fold queue with tail
        combining, the union engine cycle by cycle with registered responses and priority over the fold
        queue at a bank, the walk at one read per cycle with a registered window of two slots, walk folds
        through the parent's bank with the parent's read held, and an egress register with random ready.
        No fold is lost or applied twice, each object has one root and one descriptor, the table is clean
        after the walk, and nothing deadlocks.
      - Credits, initialisation and BIST, pushes of more than one lane (one fold and one pair a cycle),
-       more than four folds and three pairs a plane, wider windows and two-dimensional boxes.
+       more than four folds and three pairs a plane, wider windows and two-dimensional boxes. Early and
+       carry pushes are not told apart, and the one equal pair sent is (0, 0), which stands for every
+       equal pair because only its equality is read.
 
 The credit bound of a word is taken as given in both models, not computed from pixels. The bound itself is
 covered by the derivation under Flow control, the front end's assertions and the testbench.

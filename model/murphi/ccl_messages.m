@@ -7,7 +7,8 @@ const
   WordsInFlight: 2;
   ChannelDepth: 2;
   WindowSize: 2;
-  MaxFolds: 4;
+  -- three folds allocate three labels; a fourth label with early pushes exceeds the time limit
+  MaxFolds: 3;
   MaxPairs: 3;
   MaxWords: 3;
   MaxX: 1;
@@ -51,9 +52,10 @@ type
     slots: array [ChannelIndex] of Op;
   end;
 
+  -- either label may be the smaller, and both may be equal
   Pair: record
-    touching: Label;
-    runLabel: Label;
+    first: Label;
+    second: Label;
   end;
 
   Fold: record
@@ -61,10 +63,13 @@ type
     stats: Stats;
   end;
 
+  -- bounds still reserved by a word in flight
   Word: record
     mergeBound: Credit;
     foldBound: Credit;
   end;
+
+  PairChoice: 0..NumLabels*NumLabels;
 
   UnionPhase: enum { UnionIdle, UnionHopA, UnionWaitA, UnionCompressA, UnionHopB, UnionWaitB,
                      UnionCompressB, UnionLink, UnionWaitLink, UnionMove };
@@ -357,21 +362,28 @@ ruleset mergeBound: Credit; foldBound: Credit do
   end;
 end;
 
--- broadcast pushes at most the bound and returns the rest
-procedure PushPair(code: 0..NumLabels*NumLabels);
-var touching: Label;
-    runLabel: Label;
+-- a pair of any two allocated labels, charged to a word's remaining bound
+function PairAllowed(code: PairChoice; w: WordIndex): boolean;
 begin
-  touching := code / NumLabels;
-  runLabel := code % NumLabels;
+  return code < NumLabels * NumLabels & code / NumLabels < allocated & code % NumLabels < allocated &
+         w < wordCount & words[w].mergeBound > 0 & pairsUsed < MaxPairs;
+end;
+
+procedure PushPair(code: PairChoice; w: WordIndex);
+var first: Label;
+    second: Label;
+begin
+  first := code / NumLabels;
+  second := code % NumLabels;
   if mergeCount = QueueDepth then
     error "merge queue overrun";
   end;
-  mergeQueue[mergeCount].touching := touching;
-  mergeQueue[mergeCount].runLabel := runLabel;
+  mergeQueue[mergeCount].first := first;
+  mergeQueue[mergeCount].second := second;
   mergeCount := mergeCount + 1;
   pairsUsed := pairsUsed + 1;
-  Join(touching, runLabel);
+  words[w].mergeBound := words[w].mergeBound - 1;
+  Join(first, second);
 end;
 
 -- a label's first run lies at x = 0 and its later runs at x = 1
@@ -405,23 +417,23 @@ begin
   end;
 end;
 
+-- segment pairs of any word in flight, pushed before that word's broadcast
+ruleset w: WordIndex; code: PairChoice do
+  rule "early merge pair"
+    PairAllowed(code, w) & !(broadcasting & w = 0)
+  ==>
+  begin
+    cover "early pair pushed while an older word broadcasts" broadcasting;
+    PushPair(code, w);
+  end;
+end;
+
 -- the word's pushes happen in one cycle, so the back end waits until the broadcast ends
 rule "broadcast start"
   wordCount > 0 & !broadcasting
 ==>
 begin
   broadcasting := true;
-end;
-
-ruleset touching: Label; runLabel: Label do
-  rule "broadcast merge pair"
-    broadcasting & words[0].mergeBound > 0 & pairsUsed < MaxPairs &
-    runLabel < touching & touching < allocated
-  ==>
-  begin
-    PushPair(touching * NumLabels + runLabel);
-    words[0].mergeBound := words[0].mergeBound - 1;
-  end;
 end;
 
 ruleset l: Label do
@@ -434,20 +446,26 @@ ruleset l: Label do
   end;
 end;
 
-rule "broadcast end"
-  broadcasting
-==>
-begin
-  mergeFree := mergeFree + words[0].mergeBound;
-  foldFree := foldFree + words[0].foldBound;
-  for i: WordIndex do
-    if i + 1 < wordCount then
-      words[i] := words[i + 1];
+-- carry pair, if any, and the return of the unused bounds
+ruleset code: PairChoice do
+  rule "broadcast end"
+    broadcasting & (code = NumLabels * NumLabels | PairAllowed(code, 0))
+  ==>
+  begin
+    if code < NumLabels * NumLabels then
+      PushPair(code, 0);
     end;
+    mergeFree := mergeFree + words[0].mergeBound;
+    foldFree := foldFree + words[0].foldBound;
+    for i: WordIndex do
+      if i + 1 < wordCount then
+        words[i] := words[i + 1];
+      end;
+    end;
+    wordCount := wordCount - 1;
+    undefine words[wordCount];
+    broadcasting := false;
   end;
-  wordCount := wordCount - 1;
-  undefine words[wordCount];
-  broadcasting := false;
 end;
 
 -- returns reach the front end one register later
@@ -484,13 +502,28 @@ begin
   foldReturn := foldReturn + 1;
 end;
 
--- union engine, one merge pair at a time
-rule "union pop"
-  !broadcasting & unionPhase = UnionIdle & mergeCount > 0
-==>
+procedure StartUnion(p: Pair);
 begin
-  unionA := mergeQueue[0].touching;
-  unionB := mergeQueue[0].runLabel;
+  if p.first = p.second then
+    error "equal labels reach the union engine";
+  end;
+  assert unionPhase = UnionIdle "pair taken while the union engine is busy";
+  cover "pair with the smaller label first" p.first < p.second;
+  cover "pair with the larger label first" p.first > p.second;
+  unionA := p.first;
+  unionB := p.second;
+  unionCursor := unionA;
+  unionPhase := UnionHopA;
+end;
+
+-- merge queue head: an equal pair is dropped, any other goes to the idle union engine
+rule "merge pop"
+  !broadcasting & mergeCount > 0 &
+  (mergeQueue[0].first = mergeQueue[0].second | unionPhase = UnionIdle)
+==>
+var head: Pair;
+begin
+  head := mergeQueue[0];
   for i: QueueIndex do
     if i + 1 < mergeCount then
       mergeQueue[i] := mergeQueue[i + 1];
@@ -499,8 +532,11 @@ begin
   mergeCount := mergeCount - 1;
   undefine mergeQueue[mergeCount];
   mergeReturn := mergeReturn + 1;
-  unionCursor := unionA;
-  unionPhase := UnionHopA;
+  if head.first = head.second then
+    cover "equal pair dropped" true;
+  else
+    StartUnion(head);
+  end;
 end;
 
 rule "union hop"
@@ -835,16 +871,36 @@ begin
   ResetPlane();
 end;
 
--- credit accounting
+-- credit accounting over the words in flight
+function MergeReserved(): 0..WordsInFlight*QueueDepth;
+var total: 0..WordsInFlight*QueueDepth;
+begin
+  total := 0;
+  for i: WordIndex do
+    if i < wordCount then
+      total := total + words[i].mergeBound;
+    end;
+  end;
+  return total;
+end;
+
+function FoldReserved(): 0..WordsInFlight*QueueDepth;
+var total: 0..WordsInFlight*QueueDepth;
+begin
+  total := 0;
+  for i: WordIndex do
+    if i < wordCount then
+      total := total + words[i].foldBound;
+    end;
+  end;
+  return total;
+end;
+
 invariant "merge credits add up to the depth"
-  mergeFree + mergeReturn + mergeCount +
-  (wordCount > 0 ? words[0].mergeBound : 0) +
-  (wordCount > 1 ? words[1].mergeBound : 0) = QueueDepth;
+  mergeFree + mergeReturn + mergeCount + MergeReserved() = QueueDepth;
 
 invariant "fold credits add up to the depth"
-  foldFree + foldReturn + foldCount +
-  (wordCount > 0 ? words[0].foldBound : 0) +
-  (wordCount > 1 ? words[1].foldBound : 0) = QueueDepth;
+  foldFree + foldReturn + foldCount + FoldReserved() = QueueDepth;
 
 -- a word with the full bound can always be admitted again
 liveness "every credit returns"

@@ -45,9 +45,10 @@ type
     source: Entry;
   end;
 
+  -- either label may be the smaller, and both may be equal
   Pair: record
-    touching: Label;
-    runLabel: Label;
+    first: Label;
+    second: Label;
   end;
 
   Fold: record
@@ -368,6 +369,7 @@ var next: array [Bank] of Stage;
     found: boolean;
     popFold: boolean;
     popMerge: boolean;
+    unionStarted: boolean;
     s: Stats;
     bank: Bank;
     high: Label;
@@ -389,6 +391,7 @@ begin
   end;
   popFold := false;
   popMerge := false;
+  unionStarted := false;
   sent := false;
   egressFree := !egressValid | egressReady;
   slotReady := windowCount > 0 & window[0].ready;
@@ -481,14 +484,25 @@ begin
     end;
   end;
 
-  -- union engine
-  if unionPhase = UnionIdle & mergeCount > 0 then
-    unionA := mergeQueue[0].touching;
-    unionB := mergeQueue[0].runLabel;
-    popMerge := true;
-    unionCursor := unionA;
-    unionPhase := UnionFindA;
+  -- merge queue head: an equal pair is dropped whatever the union engine does
+  if mergeCount > 0 then
+    if mergeQueue[0].first = mergeQueue[0].second then
+      cover "equal pair dropped" true;
+      cover "equal pair dropped while the union engine is busy" unionPhase != UnionIdle;
+      popMerge := true;
+    elsif unionPhase = UnionIdle then
+      assert mergeQueue[0].first != mergeQueue[0].second "equal labels reach the union engine";
+      cover "pair with the larger label first" mergeQueue[0].first > mergeQueue[0].second;
+      unionA := mergeQueue[0].first;
+      unionB := mergeQueue[0].second;
+      popMerge := true;
+      unionStarted := true;
+      unionCursor := unionA;
+      unionPhase := UnionFindA;
+    end;
   end;
+
+  -- union engine
   if unionWaiting & respondedValid then
     unionWaiting := false;
     switch unionPhase
@@ -527,7 +541,7 @@ begin
       ClearUnion();
     end;
   end;
-  if unionPhase != UnionIdle & !unionWaiting & !popMerge then
+  if unionPhase != UnionIdle & !unionWaiting & !unionStarted then
     switch unionPhase
     case UnionFindA, UnionFindB:
       request := MakeOp(OpHop, unionCursor, unionCursor, EmptyStats());
@@ -600,8 +614,8 @@ begin
     if mergeCount = QueueDepth then
       error "merge queue overrun";
     end;
-    mergeQueue[mergeCount].touching := pair / NumLabels;
-    mergeQueue[mergeCount].runLabel := pair % NumLabels;
+    mergeQueue[mergeCount].first := pair / NumLabels;
+    mergeQueue[mergeCount].second := pair % NumLabels;
     mergeCount := mergeCount + 1;
     pairsUsed := pairsUsed + 1;
     Join(pair / NumLabels, pair % NumLabels);
@@ -651,14 +665,17 @@ begin
          !stage[0].valid & !stage[1].valid;
 end;
 
--- front end: at most one fold and one merge pair per cycle, labels in raster order
+-- front end: at most one fold and one merge pair per cycle, fresh labels in raster order.
+-- An equal pair is only tested for equality at the queue head, so (0, 0) stands for
+-- every equal pair and keeps the state space within the time limit.
 ruleset foldLabel: FoldChoice; foldX: 0..MaxX; pair: PairChoice; ending: boolean do
   rule "stream cycle"
     phase = Streaming &
     (foldLabel = NumLabels | (foldLabel <= allocated & foldsUsed < MaxFolds)) &
     (foldLabel < NumLabels | foldX = 0) &
     (pair = NumLabels * NumLabels |
-      (pairsUsed < MaxPairs & pair % NumLabels < pair / NumLabels & pair / NumLabels < allocated))
+      (pairsUsed < MaxPairs & pair / NumLabels < allocated & pair % NumLabels < allocated &
+       (pair / NumLabels != pair % NumLabels | pair = 0)))
   ==>
   begin
     Cycle(foldLabel, foldX, pair, ending, true);

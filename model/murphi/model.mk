@@ -14,7 +14,7 @@ $(MODEL_BUILD)/%.c: model/murphi/%.m
 	$(RUMUR) --threads 1 --deadlock-detection stuttering --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
-	$(MODEL_CC) -std=gnu11 -O2 -mcx16 -o $@ $< -lpthread
+	$(MODEL_CC) -std=gnu11 -O3 -mcx16 -o $@ $< -lpthread
 
 # a run that errors, times out or ends without the verdict fails
 $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%.verifier
