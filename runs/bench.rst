@@ -6,19 +6,21 @@ lock,design,bench,coverage,mutants``. The figures below are from the RTL of comm
 changed the collar enable and the PE key masking, and its bench run (``--only lock,design,bench``) gave the
 same figures.
 
-==================================== ============= ============= ============= ===============
-Figure                               13f2ca0       6f79e2b       990bcdc       bar
-==================================== ============= ============= ============= ===============
-``bench_words_per_cycle``            0.9229        0.9229        0.9229        at least 0.9
-``bench_bist_cycles``                2,883         2,883         2,883         at most 4,000
-lines covered                        not read      99.65%        99.65%        90%
-branches covered                     not read      99.13%        99.15%        90%
-mutants caught, general draw         25 of 30      27 of 30      28 of 30      26 of 30
-mutants caught, control draw         16 of 20      17 of 20      17 of 20      14 of 20
-==================================== ============= ============= ============= ===============
+==================================== ============= ============= ============= ============= ===============
+Figure                               13f2ca0       6f79e2b       990bcdc       this bench    bar
+==================================== ============= ============= ============= ============= ===============
+``bench_words_per_cycle``            0.9229        0.9229        0.9229        0.9229        at least 0.9
+``bench_bist_cycles``                2,883         2,883         2,883         2,883         at most 4,000
+lines covered                        not read      99.65%        99.65%        99.65%        90%
+branches covered                     not read      99.13%        99.15%        99.15%        90%
+mutants caught, general draw         25 of 30      27 of 30      28 of 30      28 of 30      26 of 30
+mutants caught, control draw         16 of 20      17 of 20      17 of 20      19 of 20      14 of 20
+==================================== ============= ============= ============= ============= ===============
 
-The column 990bcdc is the CI run of that commit in a clean checkout (``.ci/run`` with an empty ``HOME``),
-which holds the frozen RTL of 2da2574 and the reset of resolve's object count.
+The column "this bench" is the bench of the sections below on the RTL of cd4091e (``--only coverage,mutants``
+and ``--only lock,design,bench``, both passed). The column 990bcdc is the CI run of that commit in a clean
+checkout (``.ci/run`` with an empty ``HOME``), which holds the frozen RTL of 2da2574 and the reset of
+resolve's object count.
 
 The first mutant run failed the general draw::
 
@@ -34,17 +36,115 @@ the late ring reset broke. The generated case ``resolve_window`` joins labels wh
 must merge across entries with equal upper bits, and ``random_dense`` adds three dense random planes. Both
 survivors, and survivor 90 of the control draw, are now caught.
 
-Still surviving, with the reason as far as it was worked out (no proof was run):
+Five survivors remained after these tests. Each was applied by hand to a copy of the RTL and run through
+all twelve runs. Two are now caught by better tests, and three change nothing that the ports can show.
 
-- ``rtl/ccl_pe.sv:29``, one bit of a PE's key compare stuck: PE 20 compares previous-line columns that lie
-  in one word, which hold one label when both are foreground, and the none bit decides otherwise.
-- ``rtl/ccl_bist.sv:196``, the line memory BIST data bit inverted: write and expected data invert together,
-  so March C- still passes, and no plane reads what BIST leaves in the line memory.
-- ``rtl/ccl_clock_gate.sv:8``, a collar clock gate enable stuck at 1: a power-saving enable whose extra
-  clocks load an idle operation. In the run of 990bcdc the draw set this mutant aside instead.
-- Control draw ``rtl/ccl_bist.sv:168``, ``rtl/ccl_resolve.sv:248`` (``rtl/ccl_resolve.sv:245`` before the
-  reset of the object count moved it) and ``rtl/ccl_ingress.sv:215``: not examined yet, and no better test
-  has been written for them.
+=========================== ======= ============================================== ==========================
+Mutant                      Draw    Effect                                         Verdict
+=========================== ======= ============================================== ==========================
+``rtl/ccl_bist.sv:168``     control ``hold`` stays high one cycle after BIST done, caught by ``+test=bist``
+                                    so ``s_mask_tready`` rises one cycle late
+``rtl/ccl_resolve.sv:248``  control the collect register is offered to the bank    caught by ``+test=fences``
+                                    every cycle, so folds to one distant root are
+                                    not added up and hold off the walk's reads of
+                                    that bank
+``rtl/ccl_bist.sv:196``     general March C- on the line memory writes and expects equivalent at the ports
+                                    the inverted background and leaves all ones
+``rtl/ccl_clock_gate.sv:8`` general a collar clock gate is always open             equivalent at the ports
+``rtl/ccl_ingress.sv:215``  control ``start_pending`` is set in every waiting      equivalent at the ports
+                                    cycle
+``rtl/ccl_pe.sv:29``        general one bit of a PE's key compare stuck            not examined, the PE row
+                                                                                   is being reworked
+=========================== ======= ============================================== ==========================
+
+The BIST run now measures how long ``s_mask_tready`` stays low around a BIST requested while the block is
+idle, and expects exactly 2,836 cycles, the seven cycles of hold before the grant and the 2,829 from the grant
+to done that the specification gives. The mutant gives 2,837. The fence run adds the generated case
+``resolve_far_folds``, 479 teeth joined at line 3 by one-pixel bridges that touch them diagonally, which then
+grow on alone for the remaining 20 lines. Every tooth is linked under tooth 0 before most of its pixels are
+folded in, so resolve sends 474 folds to label 0 from more than four labels away. The run requires one cycle
+per label plus 192 (a full fold FIFO and eight words of folds in flight at the last beat, and the start and
+end of the walk). The design takes 595 cycles against a limit of 671, the mutant 889.
+
+The sign-off mutant run on this bench caught both in its own draw (91 by ``test=bist``, 103 by
+``test=fences``), left 12 and 110 as survivors, and set aside this draw's collar gate mutant, which holds the
+test enable at 1. The three others are left with their reasons. No proof closed for them: a Yosys induction of
+the ingress against its mutant ran ten minutes without closing, because plain induction does not know that the
+two copies differ only while the ingress waits.
+
+- ``rtl/ccl_bist.sv:196``: write data and expected data are inverted together, so every collar still
+  passes. The only lasting change is the content of the line memory after BIST, and no plane reads it,
+  because line 0 of every plane takes the previous line as background (foreground bits are masked at
+  admission, and a background key is forced to none), and every later line reads only words that the
+  line before it wrote.
+- ``rtl/ccl_clock_gate.sv:8``: the collar registers take their operation on every cycle instead of only
+  while BIST runs. The macro multiplexers are selected by the enable flop on the free clock, which the
+  mutant does not touch, and outside BIST the collar loads an idle operation, so the compare flag is
+  0 and the sticky fail bit keeps its value until the clear of the next BIST. The pass bits are latched
+  only at the end of a complete test. It is a power-saving enable whose extra loads nothing uses.
+- ``rtl/ccl_ingress.sv:215``: ``start_pending`` is read only through the plane-close condition, which
+  requires the active or skipping state. Every exit from the waiting state sets ``start_pending``
+  in the design as well, so the two agree whenever it is read.
+
+Checks added for the resets
+---------------------------
+
+``+test=core_reset`` now also resets the core while a plane streams and a burst of 24 ring frames is in
+flight across both edges of ``rst_n``. Every frame must be answered with the register values kept. A
+transfer is then required on every link in its first cycle after the release: the TUSER beat in the
+first cycle that ``s_mask_tready`` is high, the first record on ``m_desc`` in its first valid cycle, and
+a byte on ``ring_in`` and on ``ring_out`` in the first ``ring_clk`` cycle after ``rst_n`` rises.
+
+``+test=ring_reset`` now ends with the generated case ``ring_reset_links``. An empty plane's end-of-plane
+record waits at a stalled descriptor port while the ring is reset. In the first ``clk`` cycle after
+``ring_rst_n`` rises, the record is accepted and the TUSER beat of the next plane moves, and on the ring a
+header goes in in the first cycle that ``ring_in_ready`` is high and the first response byte leaves in
+its first valid cycle. That plane is closed by TUSER at line 10, so it gives the same records under the
+committed geometry and under the default one that the ring reset sends. ``ring_out_valid`` is also
+checked low at every ``ring_clk`` edge while ``ring_rst_n`` is low. The check for the first-cycle
+transfers was seen to fail when the bench left the descriptor port stalled past the release.
+
+The simulated time of the twelve runs grew from 805 us to 842 us. Figures are unchanged
+(``bench_words_per_cycle`` 0.9229, ``bench_bist_cycles`` 2,883).
+
+Cases for merge pairs and fold lanes
+------------------------------------
+
+Nine generated cases exercise the parts of the front end that form merge pairs and fold entries. They were
+run on the RTL of cd4091e with ``--only lock,design,bench`` (passed, figures unchanged).
+
+======================== ========= ===============================================================
+Case                     Run       Planes
+======================== ========= ===============================================================
+``edge_columns_w1`` to   directed  Lines on columns 0 and ``64W - 1`` of every line, at W of 1, 2, 3,
+``edge_columns_w30``               5 and 30: both from line 0, the right one a line earlier, two
+                                   pixels wide, and on alternate lines. Each line is its own object.
+``closed_u_in_word``     directed  600 rings whose arms take the label of their top bar, closed by one
+                                   pixel under a one-column hole, so the bridge touches two segments of
+                                   one label inside one word.
+``closed_u_word_edge``   directed  The same at every word edge, with the hole from column ``32w - 2``
+                                   to ``32w + 1``.
+``carry_fresh_run``      directed  Runs that cross a word edge with nothing above them after label 0
+                                   is given, the last of them taking label 2047.
+``comb_under_bar``       fences    Bars over two or three words with teeth of 2 to 8 runs of one label
+                                   per word (1110 repeated in a middle word), between words of
+                                   alternating pixels (stripes in two planes, a checkerboard in one).
+======================== ========= ===============================================================
+
+The bench cannot read the fold FIFO, so the comb relies on the front end's credit assertions and on the
+run ending. In the two striped planes every stripe word reserves 16 fold credits and sends no merge pair.
+The planes streamed in 2,872 and 2,512 cycles, more than the 2,304 and 1,536 folds of the stripe words
+alone take at one fold per cycle, so admission waited on fold credits and the teeth words were pushed
+behind queued stripe folds. The FIFO occupancy at each push of teeth was not observed. Three mutants were applied by hand to copies of the RTL. An 11-bit carry
+compare in ``ccl_carry_stage`` is caught only by ``carry_fresh_run`` (label 2047 loses the part right of
+the edge). Dropping the mask of column 32 in the last word, or of column -1 in word 0, in
+``ccl_admission`` is caught by ``shape_edge_pixels`` and ``r1_word_edge`` first, and by
+``edge_columns_w1`` when the directed run holds only the new cases. The simulated time of the twelve runs
+grew from 842 us to 885 us.
+
+Not checked: the bench cannot make a macro fail BIST, since it may not reach inside the design and no port
+can corrupt a macro, so a pass bit of 0 and BIST_CONTROL bit 3 are never seen. The 14 pass bits are
+read back as all ones after every BIST run.
 
 Resolve cycles from ``+test=fences`` (last beat to end-of-plane record): 1,817 for 960 labels and 2,157 for
 2,048 labels; the four workload planes took 2,068, 1,880, 2,065 and 1,584. The workload planes took 68,804 to

@@ -28,7 +28,12 @@ module ccl_tb;
   localparam int BIST_CYCLE_LIMIT = 4000;
   // March C- on the table banks (2,560 cycles) and the table initialisation after it (256 cycles)
   localparam int BIST_CYCLE_MINIMUM = 2816;
+  // an idle core holds s_mask_tready low for seven cycles before the grant and 2,829 from the grant to done
+  localparam int BIST_READY_LOW_CYCLES = 7 + 2829;
   localparam int RESOLVE_CYCLE_LIMIT = 4800;
+  // resolve at one cycle per label, after the folds queued at the last beat (a full fold FIFO of 32 and
+  // about eight words in flight of up to 16 folds each) and the start and end of the walk
+  localparam int RESOLVE_LABEL_MARGIN = 192;
 
   localparam int BEAT_CAPACITY = 262144;
   localparam int RECORD_CAPACITY = 32768;
@@ -177,6 +182,7 @@ module ccl_tb;
   longint plane_start_cycle = 0;
   int committed_height = DEFAULT_HEIGHT;
   int report_resolve = 0;
+  logic resolve_per_label = 0;
   logic send_abort = 0;
 
   // core monitor state
@@ -189,6 +195,22 @@ module ccl_tb;
   int cycles_since_release = 0;
   logic desc_stalled = 0;
   logic [128:0] desc_held = '0;
+  longint ready_low_start = -1;
+  longint ready_low_cycles = 0;
+
+  // transfers in the first cycle after a reset ends, counted for each link
+  logic first_record_pending = 0;
+  logic stream_first_pending = 0;
+  logic ring_first_pending = 0;
+  logic first_out_pending = 0;
+  int beats_after_core = 0;
+  int records_after_core = 0;
+  int ring_in_after_core = 0;
+  int ring_out_after_core = 0;
+  int beats_after_ring = 0;
+  int records_after_ring = 0;
+  int ring_in_after_ring = 0;
+  int ring_out_after_ring = 0;
 
   // ring side tracking
   logic ring_power_on = 1;
@@ -246,6 +268,9 @@ module ccl_tb;
           if (cycle - plane_end_cycles[0] > RESOLVE_CYCLE_LIMIT)
             fail($sformatf("plane %0d took %0d cycles from its last beat to its end-of-plane record, limit %0d",
               record[119:112], cycle - plane_end_cycles[0], RESOLVE_CYCLE_LIMIT));
+          if (resolve_per_label && cycle - plane_end_cycles[0] > record[27:16] + RESOLVE_LABEL_MARGIN)
+            fail($sformatf("plane %0d resolved %0d labels in %0d cycles, limit %0d", record[119:112],
+              record[27:16], cycle - plane_end_cycles[0], record[27:16] + RESOLVE_LABEL_MARGIN));
         end
       end
       if (plane_end_cycles.size() != 0) begin
@@ -302,7 +327,9 @@ module ccl_tb;
       end
       desc_stalled = 0;
       cycles_since_release = 0;
+      ready_low_start = -1;
     end else begin
+      if (core_reset_at_edge && !core_power_on) first_record_pending = 1;
       core_reset_edges = 0;
       core_power_on = 0;
       if ($isunknown({s_mask_tready, m_desc_tvalid}))
@@ -325,9 +352,26 @@ module ccl_tb;
       desc_stalled = m_desc_tvalid && !m_desc_tready;
       desc_held = {m_desc_tlast, m_desc_tdata};
 
+      if (s_mask_tready) begin
+        if (ready_low_start >= 0) ready_low_cycles = cycle - ready_low_start;
+        ready_low_start = -1;
+      end else if (ready_low_start < 0) begin
+        ready_low_start = cycle;
+      end
+
       if (first_beat_pending && s_mask_tready) begin
         if (!(s_mask_tvalid && s_mask_tuser)) fail("no TUSER beat offered in the first ready cycle after core reset");
+        else beats_after_core++;
         first_beat_pending = 0;
+      end
+      if (first_record_pending && m_desc_tvalid) begin
+        if (m_desc_tready) records_after_core++;
+        first_record_pending = 0;
+      end
+      if (stream_first_pending) begin
+        if (s_mask_tvalid && s_mask_tready) beats_after_ring++;
+        if (m_desc_tvalid && m_desc_tready) records_after_ring++;
+        stream_first_pending = 0;
       end
 
       if (m_desc_tvalid && m_desc_tready) record_accepted({m_desc_tlast, m_desc_tdata});
@@ -362,8 +406,10 @@ module ccl_tb;
     ring_cycle++;
     if (!ring_rst_n) begin
       ring_reset_edges++;
-      if (ring_reset_at_edge && (!ring_power_on || ring_reset_edges > POWER_ON_EDGES) && ring_in_ready !== 1'b0)
-        fail("ring_in_ready not low while ring_rst_n is low");
+      if (ring_reset_at_edge && (!ring_power_on || ring_reset_edges > POWER_ON_EDGES)) begin
+        if (ring_in_ready !== 1'b0) fail("ring_in_ready not low while ring_rst_n is low");
+        if (ring_out_valid !== 1'b0) fail("ring_out_valid not low while ring_rst_n is low");
+      end
       ring_partial_count = 0;
       ring_frames.delete();
       ring_out_stalled = 0;
@@ -382,9 +428,19 @@ module ccl_tb;
       ring_out_stalled = ring_out_valid && !ring_out_ready;
       ring_out_held = ring_out_data;
 
-      if (first_byte_pending) begin
-        if (!ring_in_valid) fail("no byte offered in the first cycle after ring reset");
+      if (first_byte_pending && ring_in_ready) begin
+        if (!ring_in_valid) fail("no byte offered in the first ready cycle after ring reset");
+        else ring_in_after_ring++;
         first_byte_pending = 0;
+      end
+      if (first_out_pending && ring_out_valid) begin
+        if (ring_out_ready) ring_out_after_ring++;
+        first_out_pending = 0;
+      end
+      if (ring_first_pending) begin
+        if (ring_in_valid && ring_in_ready) ring_in_after_core++;
+        if (ring_out_valid && ring_out_ready) ring_out_after_core++;
+        ring_first_pending = 0;
       end
 
       if (ring_in_valid && ring_in_ready) begin
@@ -404,6 +460,10 @@ module ccl_tb;
     end
     ring_reset_at_edge = !ring_rst_n;
   end
+
+  // first cycle of the other clock after a reset ends
+  always @(posedge rst_n) ring_first_pending = 1;
+  always @(posedge ring_rst_n) stream_first_pending = 1;
 
   // ring reset acts asynchronously, so the ring ports fall before the next ring_clk edge
   always @(negedge ring_rst_n) begin
@@ -785,6 +845,12 @@ module ccl_tb;
         end
       end
     join
+    if (measure != 0) begin
+      $display("s_mask_tready low for %0d cycles around an idle BIST", ready_low_cycles);
+      if (ready_low_cycles != BIST_READY_LOW_CYCLES)
+        fail($sformatf("s_mask_tready low for %0d cycles around an idle BIST, expected %0d", ready_low_cycles,
+          BIST_READY_LOW_CYCLES));
+    end
     if (control[3]) fail($sformatf("BIST reports a failed macro, BIST_CONTROL %h", control));
     ring_expect(REG_BIST_PASS_TABLE, 8'hFF, "table macros pass");
     ring_expect(REG_BIST_PASS_LINE, 8'h3F, "line memory macros pass");
@@ -929,6 +995,7 @@ module ccl_tb;
     @(negedge ring_clk);
     ring_rst_n = 1;
     first_byte_pending = offer_byte;
+    first_out_pending = offer_byte;
   endtask
 
   // tests
@@ -936,7 +1003,9 @@ module ccl_tb;
     ring_ready_percent = 70;
     run_cases('{"shape_u", "shape_spiral", "shape_diagonal", "shape_checkerboard", "shape_edge_pixels",
       "shape_solid", "r1_word_edge", "r1_solid_half", "r3_line_edge", "r3_line_edge_wide", "narrow_w1",
-      "narrow_w2", "narrow_w3", "tiny_single_beat", "random_dense", "resolve_window"});
+      "narrow_w2", "narrow_w3", "tiny_single_beat", "random_dense", "resolve_window", "edge_columns_w1",
+      "edge_columns_w2", "edge_columns_w3", "edge_columns_w5", "edge_columns_w30", "closed_u_in_word",
+      "closed_u_word_edge", "carry_fresh_run"});
   endtask
 
   task automatic test_workload();
@@ -1039,10 +1108,65 @@ module ccl_tb;
     desc_ready_percent = 100;
   endtask
 
+  // a ring burst runs across both edges of rst_n while a plane streams, so that every link carries a
+  // transfer in mid-traffic and in the first cycle of its clock after the release
+  task automatic core_reset_every_link();
+    logic [23:0] burst [$];
+    logic [23:0] wanted [$];
+    logic [23:0] answers [$];
+    int started;
+    beats_after_core = 0;
+    records_after_core = 0;
+    ring_in_after_core = 0;
+    ring_out_after_core = 0;
+    ring_ready_percent = 100;
+    for (int i = 0; i < 6; i++) begin
+      burst.push_back({8'h80, REG_ID, 8'h00});
+      wanted.push_back({8'hC0, REG_ID, 8'hCC});
+      burst.push_back({8'h00, REG_WIDTH, case_width[7:0]});
+      wanted.push_back({8'h40, REG_WIDTH, case_width[7:0]});
+      burst.push_back({8'h80, REG_ACTIVE_WIDTH, 8'h00});
+      wanted.push_back({8'hC0, REG_ACTIVE_WIDTH, case_width[7:0]});
+      burst.push_back({8'h80, REG_ACTIVE_HEIGHT_LOW, 8'h00});
+      wanted.push_back({8'hC0, REG_ACTIVE_HEIGHT_LOW, case_height[7:0]});
+    end
+    started = beats_accepted;
+    expect_case();
+    fork
+      ring_send_burst(burst, answers);
+      start_case_beats(0, case_beats);
+      begin
+        wait (beats_accepted >= started + 40);
+        send_abort = 1;
+        core_reset_now();
+        finish_case_beats();
+        send_abort = 0;
+        expect_case();
+        start_case_beats(0, case_beats);
+        repeat (8) @(posedge clk);
+        first_beat_pending = beat_memory[0][65];
+        core_reset_release();
+      end
+    join
+    foreach (wanted[i])
+      if (i >= answers.size() || answers[i] !== wanted[i])
+        fail($sformatf("frame %0d across the core reset answered %h, expected %h", i,
+          i < answers.size() ? answers[i] : 24'h0, wanted[i]));
+    finish_case_beats();
+    wait_records(record_limit());
+    check_status("core reset with every link busy");
+    $display("first-cycle transfers after core reset: beats %0d, records %0d, ring in %0d, ring out %0d",
+      beats_after_core, records_after_core, ring_in_after_core, ring_out_after_core);
+    if (beats_after_core == 0 || records_after_core == 0 || ring_in_after_core == 0 ||
+        ring_out_after_core == 0)
+      fail("a link carried no transfer in its first cycle after a core reset");
+  endtask
+
   task automatic test_core_reset();
     load_case("r1_solid_half");
     if (case_beats == 0) return;
     commit_geometry(case_width, case_height);
+    core_reset_every_link();
 
     // mid-plane, input side
     core_reset_during_case(case_beats / 2, 0);
@@ -1077,6 +1201,56 @@ module ccl_tb;
     send_case_beats(0, case_beats);
     wait_records(record_limit());
     check_status("after a one-cycle core reset");
+  endtask
+
+  // an end-of-plane record waits at a stalled descriptor port and the core waits for a plane while the
+  // ring is reset. the record, a TUSER beat, a ring byte and its response then move in the first cycle
+  // of their clocks in which the port can take them.
+  task automatic ring_reset_every_link();
+    int waited;
+    load_case("ring_reset_links");
+    if (case_beats == 0) return;
+    beats_after_ring = 0;
+    records_after_ring = 0;
+    ring_in_after_ring = 0;
+    ring_out_after_ring = 0;
+    commit_geometry(case_width, case_height);
+    expect_case();
+    desc_ready_percent = 0;
+    ring_ready_percent = 100;
+    send_case_beats(0, case_width * case_height);
+    waited = 0;
+    while (!(m_desc_tvalid === 1'b1 && m_desc_tlast === 1'b1 && s_mask_tready === 1'b1) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 4000) fail("s_mask_tready low while the end-of-plane record waits at the descriptor port");
+    ring_reset_assert();
+    repeat (4) @(posedge ring_clk);
+    @(negedge clk);
+    ring_rst_n = 1;
+    first_byte_pending = 1;
+    first_out_pending = 1;
+    desc_ready_percent = 100;
+    m_desc_tready = 1;
+    fork
+      send_case_beats(case_width * case_height, 10 * case_width);
+      begin
+        ring_write(REG_HEIGHT_LOW, 8'h5A);
+        ring_expect(REG_HEIGHT_LOW, 8'h5A, "write in the first cycle after ring reset");
+      end
+    join
+    committed_height = DEFAULT_HEIGHT;
+    wait_active(DEFAULT_WIDTH, DEFAULT_HEIGHT, "default geometry after the ring reset");
+    commit_geometry(case_width, case_height);
+    send_case_beats((case_height + 10) * case_width, case_beats - (case_height + 10) * case_width);
+    wait_records(record_limit());
+    check_status("ring reset with every link busy");
+    $display("first-cycle transfers after ring reset: beats %0d, records %0d, ring in %0d, ring out %0d",
+      beats_after_ring, records_after_ring, ring_in_after_ring, ring_out_after_ring);
+    if (beats_after_ring == 0 || records_after_ring == 0 || ring_in_after_ring == 0 ||
+        ring_out_after_ring == 0)
+      fail("a link carried no transfer in its first cycle after a ring reset");
   endtask
 
   task automatic test_ring_reset();
@@ -1131,6 +1305,8 @@ module ccl_tb;
     @(posedge ring_clk);
     ring_reset_release(0);
     ring_defaults("after a one-cycle ring reset");
+
+    ring_reset_every_link();
   endtask
 
   task automatic test_geometry();
@@ -1211,6 +1387,14 @@ module ccl_tb;
     real words_per_cycle;
     report_resolve = 1;
     run_cases('{"r8_fence_960", "r8_fence_2048"});
+
+    // teeth of one label per word while the fold FIFO is kept full by checkerboard words
+    run_cases('{"comb_under_bar"});
+
+    // statistics folded into linked labels reach their distant root through the collect register
+    resolve_per_label = 1;
+    run_cases('{"resolve_far_folds"});
+    resolve_per_label = 0;
 
     load_case("r7_rail_posts");
     if (case_beats == 0) return;

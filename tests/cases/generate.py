@@ -236,6 +236,148 @@ def case_overflow_dots():
     return 30, 9, beats_of(mask, 30) + beats_of(scatter(9, 30, 71, count=40), 30)
 
 
+def case_ring_reset_links():
+    # an empty plane whose end-of-plane record waits at the port across the ring reset, a plane
+    # that starts in the first cycle after it and is closed by TUSER before line 24, so that it
+    # gives the same records under the old geometry and the default, then a full plane
+    quiet = beats_of(blank(24, 30), 30)
+    cut = beats_of(scatter(24, 30, 12, count=40), 30)[:300]
+    return 30, 24, quiet + cut + case_r1_solid_half()[2]
+
+
+def case_resolve_far_folds():
+    # teeth of three columns, each with its own label, joined at line 3 by one-pixel bridges that
+    # touch them diagonally, then one column wide below it. the union engine links every tooth under
+    # tooth 0, and the pixels folded into a tooth after its link stay there, so resolve sends 474
+    # folds to label 0 from more than four labels away
+    mask = blank(24, 30)
+    centres = list(range(2, 1920 - 2, 4))
+    for centre in centres:
+        mask[0:3, centre - 1:centre + 2] = 1
+        mask[3:, centre] = 1
+    for centre in centres[:-1]:
+        mask[3, centre + 2] = 1
+    return 30, 24, beats_of(mask, 30)
+
+
+def edge_columns(width):
+    # lines on the first and last column of every line. the window of the last word ends at column
+    # 64W and the window of word 0 starts at column -1, both background, so each line stays its own
+    # object. the staggered plane puts the two columns on alternate lines, next to each other in
+    # raster order.
+    last = 64 * width - 1
+    height = 12
+    both = blank(height, width)
+    both[:, [0, last]] = 1
+    right_first = blank(height, width)
+    right_first[:, last] = 1
+    right_first[1:, 0] = 1
+    doubled = blank(height, width)
+    doubled[:, 0:2] = 1
+    doubled[:, last - 1:] = 1
+    staggered = blank(height, width)
+    staggered[0::2, last] = 1
+    staggered[1::2, 0] = 1
+    planes = (both, right_first, doubled, staggered)
+    return width, height, [beat for plane in planes for beat in beats_of(plane, width)]
+
+
+def comb_plane(width, height, period, seed, checkerboard=False):
+    # words of alternating pixels fill the fold FIFO, and between them bars over two or three words
+    # each carry teeth of 2 to 8 runs per word, all of the bar's label (1110 repeated in the middle
+    # word of three). the teeth of a bar's outer words reach one column past the bar, so the box
+    # comes from the folded teeth. stripes send no merge pairs, so fold credits alone hold admission.
+    rng = np.random.default_rng(seed)
+    mask = blank(height, width)
+    words = 2 * width
+    shift = np.arange(height) if checkerboard else np.ones(height, dtype=int)
+    for w in range(0, words, period):
+        mask[:, 32 * w:32 * w + 32] = (np.add.outer(shift, np.arange(32)) % 2).astype(np.uint8)
+    for top, bottom in ((3, height // 2), (height // 2 + 2, height)):
+        for first in range(1, words, period):
+            span = range(first, min(first + period - 1, words))
+            mask[top, 32 * span[0] + 2:32 * span[-1] + 30] = 1
+            for w in span:
+                runs = 2 + int(rng.integers(0, 7))
+                ends = sorted(rng.choice(np.arange(1, 32), size=2 * runs, replace=False).tolist())
+                if w == span[0]:
+                    ends[0] = 1
+                if w == span[-1]:
+                    ends[-1] = 31
+                if w == span[1] and len(span) == 3:
+                    ends = [end for start in range(0, 32, 4) for end in (start, start + 3)]
+                for start, end in zip(ends[0::2], ends[1::2]):
+                    depth = bottom - top - int(rng.integers(0, 3))
+                    mask[top + 1:top + depth, 32 * w + start:32 * w + end] = 1
+    return mask
+
+
+def case_comb_under_bar():
+    planes = (comb_plane(8, 24, 3, 101), comb_plane(8, 24, 4, 102),
+              comb_plane(8, 24, 3, 103, checkerboard=True))
+    return 8, 24, [beat for plane in planes for beat in beats_of(plane, 8)]
+
+
+def closed_u(mask, top, hole, arm, depth, stem=0):
+    # a bar over two arms either side of a one-column hole, closed by one pixel under the hole, so
+    # that the bridge touches two previous-line segments of one label
+    mask[top, hole - arm:hole + arm + 1] = 1
+    mask[top + 1:top + 1 + depth, hole - arm:hole] = 1
+    mask[top + 1:top + 1 + depth, hole + 1:hole + arm + 1] = 1
+    mask[top + 1 + depth:top + 2 + depth + stem, hole] = 1
+
+
+def case_closed_u_in_word():
+    # words use pixels 0 to 30, 1 to 31 and 1 to 30 in turn, which keeps neighbouring words apart
+    mask = blank(18, 30)
+    for band, top in enumerate((0, 9)):
+        for w in range(60):
+            x = 32 * w + min(w % 3, 1)
+            end = 32 * w + 30 + (w % 3 == 1)
+            arm = 1 + (w + band) % 3
+            while x + 2 * arm <= end:
+                closed_u(mask, top, x + arm, arm, 2 + (x // 7 + band) % 3, stem=(x // 5) % 3)
+                x += 2 * arm + 2
+                arm = 1 + arm % 3
+    return 30, 18, beats_of(mask, 30)
+
+
+def case_closed_u_word_edge():
+    # holes at columns 32w - 2 to 32w + 1, so the bridge, the hole or an arm lies on the word edge
+    mask = blank(16, 30)
+    for band, top in enumerate((0, 8)):
+        for edge in range(1, 60):
+            offset = (edge + band) % 4 - 2
+            arm = 1 + (edge // 4 + band) % 3
+            closed_u(mask, top, 32 * edge + offset, arm, 2 + edge % 3, stem=edge % 2)
+    return 30, 16, beats_of(mask, 30)
+
+
+def case_carry_fresh_run():
+    # label 0 is given first, then runs cross word edges with nothing above them, so the part
+    # right of the edge takes the carry and not label 0. the last plane takes labels up to 2047.
+    small = blank(12, 2)
+    small[0, 5] = 1
+    for line, runs in ((0, [(28, 35), (62, 65), (95, 96)]), (2, [(31, 32), (63, 70), (90, 100)]),
+                       (4, [(0, 127)]), (6, [(30, 97)]), (8, [(3, 3), (31, 33)]),
+                       (10, [(16, 47), (95, 127)])):
+        for start, end in runs:
+            small[line, start:end + 1] = 1
+    edges = blank(12, 30)
+    edges[0, 1] = 1
+    for edge in range(32, 1920, 32):
+        edges[2, edge - 3:edge + 3] = 1
+        edges[4, edge - 1:edge + 6] = 1
+        edges[6, edge - 6:edge + 1] = 1
+    full = blank(12, 30)
+    full[0, 0::2] = 1
+    full[2, 0::2] = 1
+    full[4, 0:254:2] = 1
+    full[4, 318:323] = 1
+    return 30, 12, (beats_of(np.pad(small, ((0, 0), (0, 64 * 28))), 30) + beats_of(edges, 30)
+                    + beats_of(full, 30))
+
+
 def narrow(width):
     mask = blank(3, width)
     mask[1:3, 10] = 1
@@ -419,6 +561,17 @@ CASES = {
     "r8_fence_960": case_r8_fence_960,
     "r8_fence_2048": case_r8_fence_2048,
     "overflow_dots": case_overflow_dots,
+    "ring_reset_links": case_ring_reset_links,
+    "resolve_far_folds": case_resolve_far_folds,
+    "edge_columns_w1": lambda: edge_columns(1),
+    "edge_columns_w2": lambda: edge_columns(2),
+    "edge_columns_w3": lambda: edge_columns(3),
+    "edge_columns_w5": lambda: edge_columns(5),
+    "edge_columns_w30": lambda: edge_columns(30),
+    "comb_under_bar": case_comb_under_bar,
+    "closed_u_in_word": case_closed_u_in_word,
+    "closed_u_word_edge": case_closed_u_word_edge,
+    "carry_fresh_run": case_carry_fresh_run,
     "narrow_w1": lambda: narrow(1),
     "narrow_w2": lambda: narrow(2),
     "narrow_w3": lambda: narrow(3),

@@ -77,7 +77,8 @@ through placement took 33 and 37, against an aim of 20. The chain list of the se
   fold-credit stalls at admission, since the fold queue drains one fold per cycle.
 - The cell count is twice the planned 50,000 (the function is unchanged; the specification gives the size
   as built).
-- Mutants: five survivors have no better test yet (`runs/bench.rst`).
+- Mutants: two former survivors are caught by better tests and three change nothing at the ports. The PE
+  key compare survivor waits for the PE row rework (`runs/bench.rst`).
 - Icarus does not compile the RTL as written, so the four-state run is made on the synthesized netlist.
 
 ## Using the repository
