@@ -25,6 +25,7 @@
     "rtl/ccl_reset_sync.sv",
     "rtl/ccl_resolve.sv",
     "rtl/ccl_ring_node.sv",
+    "rtl/ccl_segment_pairs.sv",
     "rtl/ccl_segmented_bus.sv",
     "rtl/ccl_stats_merge.sv",
     "rtl/ccl_status_link.sv",

@@ -204,20 +204,80 @@ read-modify-write (about 798 ps from read data to write setup on one clock pin),
 macro power, and found them within budget. No static IR-drop failure could be shown from the
 architecture's figures.
 
+Review of the front-end rework
+------------------------------
+
+After the RTL freeze the front end was reworked to bring the flops within the scan chains (merge pairs of
+neighbouring previous-line segments from stage 2 and a carry pair from the carry stage, fold lanes with
+positions). A third review read only the statement of work and the changed specification, worked concrete
+cases by hand and checked the merge bound and the joins against rules 3 and 4 on 300,000 random windows with
+a throwaway script. It found no serious fault in the merge scheme. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - If a fold entry kept only the first and last position, two runs of one label combined in one push
+       (pixels 0 to 2 and 6 to 9 under label 0) would count 10 pixels for 7, and a run continued into the
+       next word could not be combined into the tail entry.
+     - Serious if built so; a gap in the text
+     - Each lane becomes a count and a box of columns and lines at the fold FIFO input, ahead of any
+       combining, and a record takes one entry for each fold it carries. The RTL did this already.
+     - ``+test=fences`` (case ``comb_under_bar``: teeth of 2 to 8 runs of one label under a bar, after words
+       of alternating pixels), credit assertions in the front end
+   * - T2
+     - The Admission row forced only line 0 and column -1 of the first word to background. Column 32 of a
+       line's last word reads the line's own word 0, so lines at columns 0 and 64W - 1 would join through a
+       boundary pair at column 32.
+     - Serious if built so; a gap in the text
+     - The row now names column 32 of the last word, which the RTL already forces to background.
+     - ``+test=directed`` (cases ``edge_columns_w1``, ``w2``, ``w3``, ``w5`` and ``w30``)
+   * - T3
+     - The protocol models still pushed a word's pairs at once and returned its unused credits at one point.
+     - Minor
+     - Both models changed first: early pushes, the carry push at broadcast, pairs in either order or equal,
+       the drop of an equal pair at the merge FIFO head.
+     - ``make model``
+   * - T4
+     - The size section still gave 20 merge lanes, and the units table placed merge pairs in the event
+       compactor.
+     - Minor
+     - Text corrected: 17 segment lanes and one carry lane.
+     - None (text)
+   * - T5
+     - The carry stage's compare was given as 11 bits, which would let "no touching label" pass as label 0.
+     - Minor
+     - The compare is 12 bits and none is all ones, as in the RTL.
+     - ``+test=directed`` (case ``carry_fresh_run``, a run across a word edge with nothing above it, label
+       2047 in the third plane)
+
+The review also noted that equal pairs inside a word are common where a one-pixel hole closes
+(``closed_u_in_word`` and ``closed_u_word_edge`` cover them) and that the entry bound is loose for a
+background word under alternating pixels, which led to the smaller reservation described under Flow
+control.
+
 Figures from the runs
 ---------------------
 
-The twelve bench runs passed at commit 6f79e2b and printed the figures below. Resolve cycles are counted
-from the plane's last beat to its end-of-plane record, so they include the union engine's backlog at the
-end of the plane.
+The twelve bench runs pass on the reworked front end and printed the figures below (``runs/bench.rst``
+gives the figures of earlier commits). Resolve cycles are counted from the plane's last beat to its
+end-of-plane record, so they include the union engine's backlog at the end of the plane. The pairs of
+neighbouring segments reach a fence's root through more links than the earlier pairs, each post to the
+run's label, so the union engine ends the fence planes later.
 
 =========================================== =============== ==========================================
 Figure                                      Value           Run
 =========================================== =============== ==========================================
-``words_per_cycle``                         0.9229          ``+test=workload``
-``bist_cycles``                             2,883           ``+test=bist``
-Resolve cycles, 960 labels under one root   1,817           ``+test=fences`` (``r8_fence_960``)
-Resolve cycles, 2,048 labels under one root 2,157           ``+test=fences`` (``r8_fence_2048``)
+``words_per_cycle``                         0.9205          ``+test=workload``
+``bist_cycles``                             2,884           ``+test=bist``
+Resolve cycles, 960 labels under one root   2,197           ``+test=fences`` (``r8_fence_960``)
+Resolve cycles, 2,048 labels under one root 2,218           ``+test=fences`` (``r8_fence_2048``)
 Resolve cycles of the workload planes       1,584 to 2,068  ``+test=workload``
 =========================================== =============== ==========================================
 

@@ -5,7 +5,7 @@ Mafikeng-CCL is the connected-component labeling engine of an automotive vision 
 mask planes of up to 1920 x 1080 pixels in raster order and, in one pass over each plane, gives every
 8-connected object one descriptor with its label, pixel count and bounding box. An end-of-plane record
 follows the descriptors of each plane. The block is a single flat level in ASAP7 with 14 SRAM macros and
-about 99,000 cells, timed at 891 MHz at the slow corner (SS, 0.63 V, 100 C).
+about 93,000 cells, timed at 891 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 The core is a linear array of 32 processing elements (PEs), one for each column of a 32-pixel word. Each
 PE exchanges the previous line's labels with its neighbours, and a label spreads along the array through
@@ -47,12 +47,14 @@ Ingress           Input flops and skid buffer, beat to two words, word, line and
 Admission         Admission register, line memory read ahead, narrow-plane hold, credit   flops
                   bounds and free counts
 Line memory       Previous line, 64 words of 32 x (11-bit label + foreground bit)         LM0 to LM5
-PE row            Neighbour window, run boundaries, touching minimum, fresh-label ranks   flops
+PE row            Neighbour window, run boundaries, touching minimum, fresh-label ranks,   flops
+                  segment pairs packed into lanes, return of unused merge credits
 Segmented bus     Segmented minimum across the 32 PEs, run-end value spread back          flops
 Carry stage       Carry, fresh-label base, saturation at 2,048 labels, overflow           flops
-Broadcast         Final label per PE, pair validity, line memory write                    flops
-Event compactor   Merge pairs and folds packed into lanes, return of unused credits       flops
-Merge queue       FIFO of merge pairs for the union engine, credit return                 flops
+Broadcast         Final label per PE, carry pair, line memory write                       flops
+Event compactor   Folds packed into lanes, return of unused fold credits                  flops
+Merge queue       FIFO of merge pairs for the union engine, drop of equal pairs, credit   flops
+                  return
 Fold queue        FIFO of folds with combining into the tail entry, credit return         flops
 Label table       Parent, count and box of 2,048 labels in eight banks, two request       TB0 to TB7
                   ports, initialisation sweep
@@ -117,8 +119,9 @@ previous line, a label or background. For line 0 all ``P[x]`` are background, an
    no carry for word 0 or when that pixel is background or unlabeled.
 3. The touching set of run ``[a, b]`` is the set of labels ``P[x]`` for ``a - 1 <= x <= b + 1``, together
    with ``C`` when the run starts at ``a = 32w`` and ``C`` exists.
-4. A run whose touching set is not empty takes the smallest label in it. Every other label ``t`` of the
-   set is joined with the run's label ``L`` as a merge pair ``(t, L)``. Repeated pairs are harmless.
+4. A run whose touching set is not empty takes the smallest label in it, and every label of the set is
+   joined with the run's label into one object. The merge pairs that carry these joins are given under
+   Front-end pipeline.
 5. A run with an empty touching set takes a fresh label. Fresh labels are given from 0 in raster order of run
    start, separately for each plane.
 6. After 2,048 labels (0 to 2047) have been given out, a run that needs a fresh label is left unlabeled.
@@ -126,7 +129,7 @@ previous line, a label or background. For line 0 all ``P[x]`` are background, an
    overflow flag is set.
 7. The run's pixels are stored with its label, and its pixel count and box ``[a, b] x [y, y]`` are folded
    into that label.
-8. An object is a set of labels joined by merge pairs. Its descriptor carries the smallest label of the
+8. An object is a set of labels joined by rule 4. Its descriptor carries the smallest label of the
    set, the total count and the bounding box of its labeled pixels.
 9. Descriptors leave in descending label order, one per object, followed by the end-of-plane record.
 
@@ -150,32 +153,51 @@ In the table, cycle ``a`` is the cycle in which the word is held in the admissio
 =========== ======= =====================================================================================
 Stage       Cycle   Work
 =========== ======= =====================================================================================
-Admission   a       Previous-line words ``w`` and ``w + 1`` and column -1, with line 0 and column -1 of the
-                    first word taken as background, both credit bounds, admission when both free counts
-                    cover them
-1           a       Minimum per PE over the previous line's columns ``i - 1`` to ``i + 1`` (12-bit key,
-                    bit 11 set for none), run starts and ends, one merge slot per position and slots for
-                    columns -1 and 32
-2           a + 1   Segmented minimum across the word, distances 1 and 2
+Admission   a       Previous-line words ``w`` and ``w + 1`` and column -1, with line 0, column -1 of the
+                    first word and column 32 of the last word taken as background, both credit bounds, admission when both free counts
+                    cover them, segment boundaries that a run joins (columns -1 to 31)
+1           a       Word, previous-line window of columns -1 to 32 (label and foreground) and boundaries
+                    held in flops
+2           a + 1   Minimum per PE over the previous line's columns ``i - 1`` to ``i + 1`` (12-bit key,
+                    bit 11 set for none), run starts and ends, segmented minimum over distances 1 and 2.
+                    Segment pairs: label copy across background, boundary at column 32, prefix count and
+                    compaction into 17 lanes, return of unused merge credits. Segment pairs leave from flops.
 3           a + 2   Distances 4 and 8
 4           a + 3   Distance 16, run-end value copied back across each run
 5           a + 4   First-run mask, runs that need a fresh label, their rank in the word and their count
-6 (carry)   a + 5   Carry against the first run's in-word minimum (11-bit compare and select), fresh-label
-                    base plus the fresh count with saturation, overflow, final label per PE, pair validity.
-                    The line memory is written from this stage's registers.
-7           a + 6   Labels of the pairs, run ends and starts, prefix counts, lane distances, return of
-                    unused credits
-8           a + 7   Compaction into lanes by a log shifter. Merge pairs and folds leave from flops.
+6 (carry)   a + 5   Carry against the first run's in-word minimum (12-bit compare and select, none is all
+                    ones), fresh-label
+                    base plus the fresh count with saturation, overflow, final label per PE, carry pair.
+                    The line memory is written and the carry pair leaves from this stage's registers.
+7           a + 6   Run ends and starts, prefix counts, lane distances, return of unused fold credits
+8           a + 7   Compaction of the folds into lanes by a log shifter. Folds leave from flops.
 =========== ======= =====================================================================================
 
 Only the carry stage closes a loop. Everything it needs except the carry and the label base is computed
 in the stages ahead of it, and the same stage selects the final label of every PE. The PE row never stalls
 after admission, because a stall enable across 32 PEs and the carry loop would not close at 891 MHz.
 
-A word has 35 merge slots, one per position, one for each of the columns -1 and 32, and one for the carry.
-A slot whose two labels are equal is dropped, and duplicate pairs can remain. Folds are formed from the run
-ends, grouped by pairs of positions, at most 16 per word. Every admitted word gives an event record, even
-when both of its counts are 0.
+Merge pairs are formed from the previous line alone, apart from one pair for the carry. A segment of the
+window is a stretch of previous-line foreground that holds one label: segments end at background and at the
+two word edges, between columns -1 and 0 and between columns 31 and 32. Two neighbouring segments are joined
+when one current run touches both, which holds exactly when every current pixel between them is foreground,
+or, at a word edge, when the pixel next to the edge is foreground. The pair of such a boundary is (label of
+the left segment, label of the right segment). A run that touches ``k`` segments thus joins them with
+``k - 1`` pairs of neighbours, and its own label, the smallest of them, is among them. The carry pair
+(carry, first run's in-word minimum) joins a run continued from the word before. It is formed in the carry
+stage, when the carry applies and the first run touches a previous-line pixel.
+
+A boundary pair is dropped when its two labels are equal at a word edge, where this is common under a solid
+line. Inside a word two segments hold one label only where the previous line joined them below an earlier
+line, which is rare, so those pairs are sent and the merge FIFO drops a pair of equal labels as it leaves
+the FIFO, which returns its credit. The carry pair is dropped when its labels are equal or the carry is
+unlabeled. A word sends at most 17 segment pairs (a window has at most 18 segments) and one carry pair.
+
+Folds are formed from the run ends, grouped by pairs of positions, at most 16 per word. Every admitted word
+gives a fold record, even when its count is 0, and a record takes one FIFO entry for each fold it carries.
+A fold lane carries the label and the first and last position in the word, and the record carries the word
+index and the line once. At the fold FIFO input, ahead of any combining, each lane becomes a pixel count and
+a box of columns and lines.
 
 A plane narrower than the pipeline could read a line memory word before the previous line's write of that
 word has been made. At one beat (two words) the read of word 0 for line ``L + 1`` falls in the slot of
@@ -203,25 +225,33 @@ carry applies, less one when some run touches a previous-line pixel or the carry
 The bound follows from the contacts of the word. Take as nodes the segments of the whole window (columns
 ``32w - 1`` to ``32w + 32``), the carry and the runs, and join each run to what it touches. Segments and
 runs both follow the order of the line and two contacts never cross, which leaves the graph without a
-cycle. The carry touches only the first run. A run sends a pair to every label it touches except the one
-it takes, so the pairs number at most the segments and the carry, less one for each tree that holds a run.
-Column ``32w + 32`` can be touched only by the run that holds pixel 31. When pixel 31 is background, the
-segment over column ``32w + 32`` sends no pair and is left out. When pixel 31 is foreground, the saving of
-one is dropped instead, which pays for that segment. The bound is therefore never below the pairs that the
-word sends. Column ``32w + 32`` arrives with the read in the admission cycle, and leaving it out keeps
-admission a function of registers only.
+cycle. The carry touches only the first run. In each tree that holds a run and a segment or the carry, the
+segment pairs and the carry pair form a chain through its segments and the carry, so the pairs number at
+most the segments and the carry, less one for each such tree. Column ``32w + 32`` can be touched only by the run that
+holds pixel 31. When pixel 31 is background, the segment over column ``32w + 32`` sends no pair and is left
+out. When pixel 31 is foreground, the saving of one is dropped instead, which pays for that segment. The
+bound is therefore never below the pairs that the word sends. Column ``32w + 32`` arrives with the read in
+the admission cycle, and leaving it out keeps admission a function of registers only.
 
 A word under a previous line that is solid across three words, with labels 7, 5 and 3, and a carry of 4
-sends the three pairs (7, 3), (5, 3) and (4, 3). Its bound is two segments (column ``32w - 1`` and
+sends the three pairs (7, 5), (5, 3) and (4, 3). Its bound is two segments (column ``32w - 1`` and
 columns ``32w`` to ``32w + 31``) and the carry, with no saving because pixel 31 is foreground, which is
 three.
 
-The largest merge bound is 18, within the 20 merge lanes, and the largest fold bound is 16, within the 16
-fold lanes. A solid word under a solid line reserves three merge credits and one fold credit, and a typical
-road-scene word needs one or none.
+Admission decides with the bound from entry, but the word reserves the smaller of it and the joined bound:
+the boundaries that a run joins in columns -1 to 31, found in the admission cycle from registers, plus one
+when pixel 31 is foreground (for the boundary at column 32) and one when the carry applies. Both are upper
+bounds of what the word sends. A background word under alternating pixels has an entry bound of 16 and a
+joined bound of 0, so it is admitted against 16 free credits but holds none.
+
+The largest merge bound is 18, within the 17 segment lanes and the carry lane, and the largest fold bound is
+16, within the 16 fold lanes. A solid word under a solid line reserves three merge credits and one fold
+credit, and a typical road-scene word needs one or none.
 
 Each FIFO holds 32 entries, and the front end keeps both free counts, which start at 32. Admission subtracts
-the bounds. Stage 7 returns the difference between the bounds and what the word produced, and the back end
+the fold bound and the merge reservation. Stage 2 returns the reservation less the segment pairs sent and less one held for the carry
+pair when the carry applies and the first run touches a previous-line pixel. The carry stage returns that one
+credit when the carry pair is dropped, and stage 7 returns the fold bound less the folds sent. The back end
 returns one credit for each entry it frees, through a register. Within one push, folds in two to four lanes
 that all carry one label are combined into one entry. A fold that is combined into the tail entry of the fold
 FIFO returns its credit at once. The tail is combined only while the FIFO holds two entries or more, so a
@@ -229,9 +259,10 @@ fold is never added to an entry that leaves in the same cycle. Free, reserved, q
 credits always add up to the depth. Assertions in the front end check in every run that neither free count
 leaves 0 to 32 and that no word produces more than its bounds.
 
-About eight words are in flight between admission and the return of their unused credits. A solid area
-therefore holds about 24 merge credits and runs at one word per cycle while few pairs wait in the queue.
-A word under alternating pixels waits for its credits. The fold FIFO issues one fold per cycle, so a
+About eight words are in flight between admission and the return of their unused fold credits. Merge
+credits come back sooner: a word holds its whole merge bound for two cycles and then at most the one
+credit of its carry pair until broadcast. A solid area therefore holds about ten merge credits and runs at
+one word per cycle while few pairs wait in the queue. A word under alternating pixels waits for its credits. The fold FIFO issues one fold per cycle, so a
 stretch of words with many runs each also waits for fold credits.
 
 Label table protocol
@@ -561,7 +592,7 @@ reserved as the setup slack that the functional SRAM paths must keep with the co
 collar multiplexer takes one gate level. About 750 ps remain for the 21-bit add and the box compares of a
 fold. Both SRAM views are typical-only, and all SRAM timing figures here are estimates.
 
-The carry loop is a one-cycle loop across the PE row, about 86 um wide. It holds one 11-bit compare and
+The carry loop is a one-cycle loop across the PE row, about 86 um wide. It holds one 12-bit compare and
 select and the fresh-label base adder, estimated at about 350 ps with its wire, well inside the period. The
 routed run gives the slack of both paths.
 
@@ -580,39 +611,57 @@ The sustained run of the testbench measures words accepted over cycles from the 
 end-of-plane record, on four 1920 x 1080 synthetic road-scene planes of up to 2,000 objects, and prints
 ``FIGURE words_per_cycle``. The acceptance bar is 0.9, and at 0.9 a frame takes about 5.2 ms.
 
-The design as built reaches 0.9229 words per cycle. This meets the acceptance bar but not the 0.931 that
-64 planes in 5 ms need. The workload planes take 68,804 to 71,422 cycles each, of which resolve takes only
-1,584 to 2,068. The loss is in the ingress, where words wait for fold credits, because the fold FIFO drains
-one fold per cycle.
+The design as built reaches 0.9205 words per cycle. This meets the acceptance bar but not the 0.931 that
+64 planes in 5 ms need. The workload planes take 69,110 to 71,633 cycles each, of which resolve takes only
+1,584 to 2,068. Over the four planes a word waits about 10,900 cycles for fold credits, because the fold FIFO
+drains one fold per cycle, and about 4,000 for merge credits, where the merge FIFO fills behind the union
+engine in bursts of pairs. Half of the pairs pushed are pairs of equal labels inside a word, which hold their
+entries until they reach the FIFO head.
 
 Size
 ----
 
-The first synthesis of the whole block gave 99,021 cells (12,047 um2) and 14 macros (12,640 um2), with
-17.0% LVT, 72.2% RVT and 10.8% SLVT cells. The planned size of 50,000 cells is corrected to this figure,
-and the function is kept. The figures per unit come from trial synthesis of each unit on its own (RVT cells at the slow corner, and
-generic cells for the ring node, crossings, BIST and collars), so they do not add up exactly to the block.
+The block synthesizes flat to 93,382 cells (10,906 um2) and 10,518 flops, with 14 macros (12,640 um2) and
+13.3% LVT, 70.4% RVT and 16.3% SLVT cells. This is the size of the RTL after the front-end rework; the RTL
+frozen before it gave 100,841 cells (12,159 um2) and 14,080 flops, and the first synthesis 99,021 cells. The
+planned size of 50,000 cells is corrected to the reworked figure, and the function is kept.
 
-============================================ ======================
-Unit                                         Cells (trial synthesis)
-============================================ ======================
-Ingress                                      2,071
-Admission                                    2,502
-PE row with segmented bus                    19,331
-Carry stage                                  298
-Broadcast                                    5,164
-Event compactor                              14,951
-Fold queue                                   16,376
-Merge queue                                  7,963
-Label table                                  about 6,250
-Resolve                                      4,047
-Union engine                                 1,748
-Egress                                       1,131
-Ring node, crossings, BIST and collars       about 4,400
-============================================ ======================
+The figures per unit below come from one synthesis of the whole block with its hierarchy kept (the flow's
+synthesis with ``SYNTH_HIERARCHICAL`` set, so each unit is mapped on its own and nothing is shared or merged
+across units). They add up to more cells than the flat synthesis, and the flop counts include registers that
+the flat synthesis merges.
 
-The PE row with its segmented bus (the bus alone is 10,995 cells), the event compactor and the fold queue
-take most of the area. The two queues are 32 entries deep with 16 fold and 20 merge lanes.
+============================================ ========== ========== ========== ==========
+Unit                                         Cells,     Flops,     Cells,     Flops,
+                                             frozen     frozen     reworked   reworked
+============================================ ========== ========== ========== ==========
+Ingress                                      2,281      474        2,291      474
+Admission                                    2,817      472        3,313      478
+PE row with segmented bus and segment pairs  30,259     4,664      38,728     2,948
+(segmented bus)                              14,249     1,258      13,910     1,258
+(segment pairs)                              none       none       11,674     384
+Carry stage                                  409        25         409        25
+Broadcast                                    7,239      832        4,146      431
+Event compactor                              17,389     2,173      4,423      693
+Line memory collars                          1,164      90         1,164      90
+Merge queue                                  10,000     744        9,488      744
+Fold queue                                   20,438     1,948      20,435     1,948
+Label table with collars                     18,324     976        17,797     976
+Union engine                                 2,100      304        2,123      304
+Resolve                                      6,344      798        6,379      798
+Egress                                       1,354      278        1,354      278
+Ring node                                    692        93         692        93
+Crossings                                    891        193        891        193
+Memory BIST                                  527        80         530        80
+Top, glue and reset synchronizers            616        97         2,244      97
+Sum                                          122,844    14,241     116,407    10,650
+============================================ ========== ========== ========== ==========
+
+Before the rework most flops held copies of the previous line's labels on their way to the merge pairs at
+stage 8 (34 slots through stages 1 to 5, the broadcast and the compactor). The rework forms the pairs at
+stage 2 from the window, so the label copies end there. The PE row with its segment pairs, the fold queue
+and the label table now take most of the area. The fold queue is 32 entries deep with 16 write lanes, and
+the merge queue 32 entries deep with 18 (17 segment lanes and the carry lane).
 
 ``NUM_PE`` is set by the memories, not by the cell count. A full line of 1920 / ``NUM_PE`` words must fit
 the 64 line memory entries, so ``NUM_PE`` is at least 30. A word of 12 x ``NUM_PE`` bits must fit the 384

@@ -27,6 +27,7 @@ module ccl_admission
 
   // credits
   input  logic [4:0] merge_unused,
+  input  logic carry_unused,
   input  logic [4:0] fold_unused,
   input  logic [4:0] merge_credit_return,
   input  logic [4:0] fold_credit_return,
@@ -41,6 +42,7 @@ module ccl_admission
   output logic admit_plane_first,
   output logic admit_carry,
   output logic [4:0] admit_merge_bound,
+  output logic [NUM_PE-1:0] admit_boundary,
   output logic [4:0] admit_fold_bound,
   output logic holding
 );
@@ -164,16 +166,78 @@ module ccl_admission
     end
   end
 
+  // boundaries between previous-line segments that one current run joins,
+  // from registers alone; the one at column 32 waits for the PE row
+  logic [NUM_PE-1:0] boundary;
+
+  always_comb begin
+    logic [NUM_PE:0] reach;
+    logic [NUM_PE:0] pass;
+    logic [NUM_PE:0] reach_shift;
+    logic [NUM_PE:0] pass_shift;
+
+    for (int k = 0; k <= NUM_PE; k++) begin
+      reach[k] = admit_previous_foreground[k];
+      pass[k] = ~admit_previous_foreground[k] & (k >= 1 ? held_pixels[(k + NUM_PE - 1) % NUM_PE] : 1'b0);
+    end
+    for (int level = 0; level < 6; level++) begin
+      reach_shift = reach;
+      pass_shift = pass;
+      for (int k = 0; k <= NUM_PE; k++) begin
+        if (k >= (1 << level) && pass_shift[k]) begin
+          reach[k] = reach_shift[k - (1 << level)];
+          pass[k] = pass_shift[k - (1 << level)];
+        end
+      end
+    end
+
+    // columns -1 and 0 are split at the word edge
+    boundary[0] = admit_previous_foreground[0] & admit_previous_foreground[1] & held_pixels[0] &
+                  (admit_previous_label[0] != admit_previous_label[1]);
+    for (int s = 1; s < NUM_PE; s++)
+      boundary[s] = admit_previous_foreground[s+1] & ~admit_previous_foreground[s] & reach[s];
+  end
+
+  // The word reserves the smaller of its two merge bounds. The count of joined
+  // boundaries, plus one for column 32 and one for the carry, is often far lower
+  // than the bound from entry, but it is too deep for the admission decision in
+  // the word's first cycle, so a word that waits is judged by it from then on.
+  logic [5:0] boundary_count;
+  logic [5:0] joined_bound;
+  logic [4:0] merge_reserve;
+
+  ccl_bit_count #(.WIDTH(NUM_PE), .COUNT_WIDTH(6), .LEVELS(5)) u_boundary_count (
+    .bits(boundary),
+    .count(boundary_count)
+  );
+
+  assign joined_bound = boundary_count + 6'(held_pixels[NUM_PE-1]) + 6'(held_carry);
+  assign merge_reserve = joined_bound < 6'(held_merge_bound) ? joined_bound[4:0] : held_merge_bound;
+
   // admission by credit
   logic [5:0] merge_free;
   logic [5:0] fold_free;
 
-  assign admit = held_valid & merge_free >= 6'(held_merge_bound) & fold_free >= 6'(held_fold_bound);
+  logic [4:0] held_reserve;
+  logic reserve_known;
+  logic [4:0] merge_need;
+
+  always_ff @(posedge clk) begin
+    if (reset | enter)
+      reserve_known <= 1'b0;
+    else if (held_valid)
+      reserve_known <= 1'b1;
+    held_reserve <= merge_reserve;
+  end
+
+  assign merge_need = reserve_known ? held_reserve : held_merge_bound;
+  assign admit = held_valid & merge_free >= 6'(merge_need) & fold_free >= 6'(held_fold_bound);
 
   logic signed [7:0] merge_free_next;
   logic signed [7:0] fold_free_next;
 
-  assign merge_free_next = 8'(merge_free) - (admit ? 8'(held_merge_bound) : 8'd0) + 8'(merge_unused) + 8'(merge_credit_return);
+  assign merge_free_next = 8'(merge_free) - (admit ? 8'(merge_reserve) : 8'd0) + 8'(merge_unused) + 8'(carry_unused)
+                           + 8'(merge_credit_return);
   assign fold_free_next = 8'(fold_free) - (admit ? 8'(held_fold_bound) : 8'd0) + 8'(fold_unused) + 8'(fold_credit_return);
 
   always_ff @(posedge clk) begin
@@ -197,7 +261,8 @@ module ccl_admission
   assign admit_line = held_line;
   assign admit_plane_first = held_plane_first;
   assign admit_carry = held_carry;
-  assign admit_merge_bound = held_merge_bound;
+  assign admit_merge_bound = merge_reserve;
+  assign admit_boundary = boundary;
   assign admit_fold_bound = held_fold_bound;
 
   always_comb begin

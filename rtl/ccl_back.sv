@@ -4,16 +4,17 @@ module ccl_back
   input  logic clk,
   input  logic reset,
 
+  input  logic [4:0]                   merge_push_count,
+  input  logic [MERGE_LANES-1:0][10:0] merge_push_from,
+  input  logic [MERGE_LANES-1:0][10:0] merge_push_to,
+
   input  logic                         ev_valid,
   input  logic [10:0]                  ev_y,
-  input  logic [4:0]                   ev_merge_count,
-  input  logic [MERGE_LANES-1:0][10:0] ev_merge_from,
-  input  logic [MERGE_LANES-1:0][10:0] ev_merge_to,
   input  logic [4:0]                   ev_fold_count,
+  input  logic [5:0]                   ev_fold_index,
   input  logic [FOLD_LANES-1:0][10:0]  ev_fold_label,
-  input  logic [FOLD_LANES-1:0][5:0]   ev_fold_pixels,
-  input  logic [FOLD_LANES-1:0][10:0]  ev_fold_xmin,
-  input  logic [FOLD_LANES-1:0][10:0]  ev_fold_xmax,
+  input  logic [FOLD_LANES-1:0][4:0]   ev_fold_first,
+  input  logic [FOLD_LANES-1:0][4:0]   ev_fold_last,
 
   input  logic        pe_valid,
   input  logic [11:0] pe_labels,
@@ -93,14 +94,27 @@ module ccl_back
   logic         out_last;
   logic         egress_empty;
 
+  // fold lanes hold positions in the word
+  logic [FOLD_LANES-1:0][5:0]  fold_pixels;
+  logic [FOLD_LANES-1:0][10:0] fold_xmin;
+  logic [FOLD_LANES-1:0][10:0] fold_xmax;
+
+  always_comb begin
+    for (int lane = 0; lane < FOLD_LANES; lane++) begin
+      fold_pixels[lane] = 6'(ev_fold_last[lane]) - 6'(ev_fold_first[lane]) + 6'd1;
+      fold_xmin[lane] = {ev_fold_index, ev_fold_first[lane]};
+      fold_xmax[lane] = {ev_fold_index, ev_fold_last[lane]};
+    end
+  end
+
   // queues
   ccl_merge_queue merge_queue (
     .clk(clk),
     .reset(reset),
-    .push_valid(ev_valid),
-    .push_count(ev_merge_count),
-    .push_from(ev_merge_from),
-    .push_to(ev_merge_to),
+    .push_valid(1'b1),
+    .push_count(merge_push_count),
+    .push_from(merge_push_from),
+    .push_to(merge_push_to),
     .head_valid(pair_valid),
     .head_ready(pair_ready && !resolve_active),
     .head_from(pair_from),
@@ -116,9 +130,9 @@ module ccl_back
     .push_y(ev_y),
     .push_count(ev_fold_count),
     .push_label(ev_fold_label),
-    .push_pixels(ev_fold_pixels),
-    .push_xmin(ev_fold_xmin),
-    .push_xmax(ev_fold_xmax),
+    .push_pixels(fold_pixels),
+    .push_xmin(fold_xmin),
+    .push_xmax(fold_xmax),
     .head_valid(fold_head_valid),
     .head_ready(fold_ready),
     .head_label(fold_label),

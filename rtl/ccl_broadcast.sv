@@ -8,15 +8,12 @@ module ccl_broadcast
   input  logic [5:0] row_index,
   input  logic [10:0] row_line,
   input  logic row_carry,
-  input  logic [4:0] row_merge_bound,
   input  logic [4:0] row_fold_bound,
   input  logic [NUM_PE-1:0] row_pixels,
   input  logic [NUM_PE-1:0] row_first_run,
   input  logic [NUM_PE-1:0][LABEL_WIDTH:0] row_run_minimum,
   input  logic [NUM_PE-1:0] row_fresh,
   input  logic [NUM_PE-1:0][3:0] row_rank,
-  input  logic [NUM_PE+1:0] row_slot_valid,
-  input  logic [NUM_PE+1:0][LABEL_WIDTH-1:0] row_slot_from,
   input  logic [LABEL_WIDTH:0] carry_label,
   input  logic [LABEL_WIDTH:0] first_label,
   input  logic [11:0] fresh_base,
@@ -24,11 +21,12 @@ module ccl_broadcast
   output logic cast_valid,
   output logic [5:0] cast_index,
   output logic [10:0] cast_line,
-  output logic [4:0] cast_merge_bound,
   output logic [4:0] cast_fold_bound,
   output logic [NUM_PE-1:0][LABEL_WIDTH:0] cast_label,
-  output logic [NUM_PE+2:0] cast_pair_valid,
-  output logic [NUM_PE+2:0][LABEL_WIDTH-1:0] cast_pair_from,
+  output logic cast_carry_valid,
+  output logic [LABEL_WIDTH-1:0] cast_carry_from,
+  output logic [LABEL_WIDTH-1:0] cast_carry_to,
+  output logic cast_carry_unused,
 
   output logic memory_write,
   output logic [5:0] memory_write_address,
@@ -55,50 +53,26 @@ module ccl_broadcast
     end
   end
 
-  // merge pairs: 0 carry, 1 column -1, 2 to 33 positions, 34 column 32
-  logic [NUM_PE+2:0][LABEL_WIDTH:0] pair_to;
-  logic [NUM_PE+2:0][LABEL_WIDTH:0] pair_from;
-  logic [NUM_PE+2:0] pair_candidate;
-  logic [NUM_PE+2:0] pair_valid;
+  // the carry pair joins the run continued from the last word to the first
+  // run's smallest touching label; it was reserved at stage 2 whenever that
+  // label exists
+  logic carry_reserved;
+  logic carry_valid;
 
-  always_comb begin
-    pair_candidate[0] = row_carry;
-    pair_from[0] = carry_label;
-    pair_to[0] = label[0];
-
-    pair_candidate[1] = row_slot_valid[0];
-    pair_from[1] = {1'b0, row_slot_from[0]};
-    pair_to[1] = label[0];
-
-    for (int i = 0; i < NUM_PE; i++) begin
-      pair_candidate[i+2] = row_slot_valid[i+1];
-      pair_from[i+2] = {1'b0, row_slot_from[i+1]};
-      if (i == NUM_PE - 1 || row_pixels[i])
-        pair_to[i+2] = label[i];
-      else
-        pair_to[i+2] = label[(i + 1) % NUM_PE];
-    end
-
-    pair_candidate[NUM_PE+2] = row_slot_valid[NUM_PE+1];
-    pair_from[NUM_PE+2] = {1'b0, row_slot_from[NUM_PE+1]};
-    pair_to[NUM_PE+2] = label[NUM_PE-1];
-
-    for (int s = 0; s < NUM_PE + 3; s++)
-      pair_valid[s] = pair_candidate[s] & ~pair_from[s][LABEL_WIDTH] & ~pair_to[s][LABEL_WIDTH] &
-                      pair_from[s] != pair_to[s];
-  end
+  assign carry_reserved = row_carry & ~row_run_minimum[0][LABEL_WIDTH];
+  assign carry_valid = carry_reserved & ~carry_label[LABEL_WIDTH] & (carry_label != row_run_minimum[0]);
 
   // broadcast register
   always_ff @(posedge clk) begin
     cast_valid <= row_valid & ~reset;
     cast_index <= row_index;
     cast_line <= row_line;
-    cast_merge_bound <= row_merge_bound;
     cast_fold_bound <= row_fold_bound;
     cast_label <= label;
-    cast_pair_valid <= pair_valid;
-    for (int s = 0; s < NUM_PE + 3; s++)
-      cast_pair_from[s] <= pair_from[s][LABEL_WIDTH-1:0];
+    cast_carry_valid <= row_valid & ~reset & carry_valid;
+    cast_carry_unused <= row_valid & ~reset & carry_reserved & ~carry_valid;
+    cast_carry_from <= carry_label[LABEL_WIDTH-1:0];
+    cast_carry_to <= row_run_minimum[0][LABEL_WIDTH-1:0];
   end
 
   // line memory write back

@@ -16,16 +16,17 @@ module ccl_front
   output logic idle,
   output logic plane_active,
 
+  output logic [4:0] merge_push_count,
+  output logic [MERGE_LANES-1:0][10:0] merge_push_from,
+  output logic [MERGE_LANES-1:0][10:0] merge_push_to,
+
   output logic ev_valid,
   output logic [10:0] ev_y,
-  output logic [4:0] ev_merge_count,
-  output logic [MERGE_LANES-1:0][10:0] ev_merge_from,
-  output logic [MERGE_LANES-1:0][10:0] ev_merge_to,
   output logic [4:0] ev_fold_count,
+  output logic [5:0] ev_fold_index,
   output logic [FOLD_LANES-1:0][10:0] ev_fold_label,
-  output logic [FOLD_LANES-1:0][5:0] ev_fold_pixels,
-  output logic [FOLD_LANES-1:0][10:0] ev_fold_xmin,
-  output logic [FOLD_LANES-1:0][10:0] ev_fold_xmax,
+  output logic [FOLD_LANES-1:0][4:0] ev_fold_first,
+  output logic [FOLD_LANES-1:0][4:0] ev_fold_last,
 
   output logic pe_valid,
   output logic [11:0] pe_labels,
@@ -109,6 +110,7 @@ module ccl_front
   logic [5:0] pending_valid;
   logic [5:0][5:0] pending_index;
   logic [4:0] merge_unused;
+  logic carry_unused;
   logic [4:0] fold_unused;
   logic admit;
   logic [31:0] admit_pixels;
@@ -119,6 +121,7 @@ module ccl_front
   logic admit_plane_first;
   logic admit_carry;
   logic [4:0] admit_merge_bound;
+  logic [NUM_PE-1:0] admit_boundary;
   logic [4:0] admit_fold_bound;
   logic holding;
 
@@ -141,6 +144,7 @@ module ccl_front
     .pending_valid(pending_valid),
     .pending_index(pending_index),
     .merge_unused(merge_unused),
+    .carry_unused(carry_unused),
     .fold_unused(fold_unused),
     .merge_credit_return(merge_credit_return),
     .fold_credit_return(fold_credit_return),
@@ -153,6 +157,7 @@ module ccl_front
     .admit_plane_first(admit_plane_first),
     .admit_carry(admit_carry),
     .admit_merge_bound(admit_merge_bound),
+    .admit_boundary(admit_boundary),
     .admit_fold_bound(admit_fold_bound),
     .holding(holding)
   );
@@ -163,7 +168,6 @@ module ccl_front
   logic [10:0] row_line;
   logic row_plane_first;
   logic row_carry;
-  logic [4:0] row_merge_bound;
   logic [4:0] row_fold_bound;
   logic [NUM_PE-1:0] row_pixels;
   logic [NUM_PE-1:0] row_first_run;
@@ -171,8 +175,9 @@ module ccl_front
   logic [NUM_PE-1:0] row_fresh;
   logic [NUM_PE-1:0][3:0] row_rank;
   logic [4:0] row_fresh_count;
-  logic [NUM_PE+1:0] row_slot_valid;
-  logic [NUM_PE+1:0][LABEL_WIDTH-1:0] row_slot_from;
+  logic [4:0] pair_count;
+  logic [SEGMENT_LANES-1:0][LABEL_WIDTH-1:0] pair_from;
+  logic [SEGMENT_LANES-1:0][LABEL_WIDTH-1:0] pair_to;
   logic [4:0] row_pending_valid;
   logic [4:0][5:0] row_pending_index;
 
@@ -188,13 +193,13 @@ module ccl_front
     .admit_plane_first(admit_plane_first),
     .admit_carry(admit_carry),
     .admit_merge_bound(admit_merge_bound),
+    .admit_boundary(admit_boundary),
     .admit_fold_bound(admit_fold_bound),
     .row_valid(row_valid),
     .row_index(row_index),
     .row_line(row_line),
     .row_plane_first(row_plane_first),
     .row_carry(row_carry),
-    .row_merge_bound(row_merge_bound),
     .row_fold_bound(row_fold_bound),
     .row_pixels(row_pixels),
     .row_first_run(row_first_run),
@@ -202,8 +207,10 @@ module ccl_front
     .row_fresh(row_fresh),
     .row_rank(row_rank),
     .row_fresh_count(row_fresh_count),
-    .row_slot_valid(row_slot_valid),
-    .row_slot_from(row_slot_from),
+    .pair_count(pair_count),
+    .pair_from(pair_from),
+    .pair_to(pair_to),
+    .merge_unused(merge_unused),
     .pending_valid(row_pending_valid),
     .pending_index(row_pending_index)
   );
@@ -236,11 +243,11 @@ module ccl_front
   logic cast_valid;
   logic [5:0] cast_index;
   logic [10:0] cast_line;
-  logic [4:0] cast_merge_bound;
   logic [4:0] cast_fold_bound;
   logic [NUM_PE-1:0][LABEL_WIDTH:0] cast_label;
-  logic [NUM_PE+2:0] cast_pair_valid;
-  logic [NUM_PE+2:0][LABEL_WIDTH-1:0] cast_pair_from;
+  logic cast_carry_valid;
+  logic [LABEL_WIDTH-1:0] cast_carry_from;
+  logic [LABEL_WIDTH-1:0] cast_carry_to;
 
   ccl_broadcast u_broadcast (
     .clk(clk),
@@ -249,26 +256,24 @@ module ccl_front
     .row_index(row_index),
     .row_line(row_line),
     .row_carry(row_carry),
-    .row_merge_bound(row_merge_bound),
     .row_fold_bound(row_fold_bound),
     .row_pixels(row_pixels),
     .row_first_run(row_first_run),
     .row_run_minimum(row_run_minimum),
     .row_fresh(row_fresh),
     .row_rank(row_rank),
-    .row_slot_valid(row_slot_valid),
-    .row_slot_from(row_slot_from),
     .carry_label(carry_label),
     .first_label(first_label),
     .fresh_base(fresh_base),
     .cast_valid(cast_valid),
     .cast_index(cast_index),
     .cast_line(cast_line),
-    .cast_merge_bound(cast_merge_bound),
     .cast_fold_bound(cast_fold_bound),
     .cast_label(cast_label),
-    .cast_pair_valid(cast_pair_valid),
-    .cast_pair_from(cast_pair_from),
+    .cast_carry_valid(cast_carry_valid),
+    .cast_carry_from(cast_carry_from),
+    .cast_carry_to(cast_carry_to),
+    .cast_carry_unused(carry_unused),
     .memory_write(memory_write),
     .memory_write_address(memory_write_address),
     .memory_write_data(memory_write_data)
@@ -283,25 +288,33 @@ module ccl_front
     .cast_valid(cast_valid),
     .cast_index(cast_index),
     .cast_line(cast_line),
-    .cast_merge_bound(cast_merge_bound),
     .cast_fold_bound(cast_fold_bound),
     .cast_label(cast_label),
-    .cast_pair_valid(cast_pair_valid),
-    .cast_pair_from(cast_pair_from),
-    .merge_unused(merge_unused),
     .fold_unused(fold_unused),
     .busy(compactor_busy),
     .ev_valid(ev_valid),
     .ev_y(ev_y),
-    .ev_merge_count(ev_merge_count),
-    .ev_merge_from(ev_merge_from),
-    .ev_merge_to(ev_merge_to),
     .ev_fold_count(ev_fold_count),
+    .ev_fold_index(ev_fold_index),
     .ev_fold_label(ev_fold_label),
-    .ev_fold_pixels(ev_fold_pixels),
-    .ev_fold_xmin(ev_fold_xmin),
-    .ev_fold_xmax(ev_fold_xmax)
+    .ev_fold_first(ev_fold_first),
+    .ev_fold_last(ev_fold_last)
   );
+
+  // merge pushes: the segment pairs of the word at stage 2, then the carry
+  // pair of the word at broadcast
+  always_comb begin
+    merge_push_count = pair_count + 5'(cast_carry_valid);
+    for (int lane = 0; lane < MERGE_LANES; lane++) begin
+      if (lane < SEGMENT_LANES && 5'(lane) < pair_count) begin
+        merge_push_from[lane] = pair_from[lane];
+        merge_push_to[lane] = pair_to[lane];
+      end else begin
+        merge_push_from[lane] = cast_carry_from;
+        merge_push_to[lane] = cast_carry_to;
+      end
+    end
+  end
 
   // words not yet written to the line memory
   assign pending_valid = {cast_valid, row_pending_valid};

@@ -92,16 +92,21 @@ module ccl_merge_queue
     end
   end
 
-  // head
+  // head; a pair of two equal labels joins nothing and is dropped here, with
+  // its credit returned as for any other pop
+  logic [21:0] popped;
+
+  assign popped = entry[read_pointer];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
     end else if (!head_valid || head_ready) begin
-      head_valid <= fill_nonzero;
+      head_valid <= fill_nonzero && (popped[10:0] != popped[21:11]);
     end
     if (pop) begin
-      head_from <= entry[read_pointer][10:0];
-      head_to <= entry[read_pointer][21:11];
+      head_from <= popped[10:0];
+      head_to <= popped[21:11];
     end
   end
 

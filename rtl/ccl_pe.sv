@@ -12,9 +12,7 @@ module ccl_pe
   output logic foreground,
   output logic run_start,
   output logic run_end,
-  output logic [LABEL_WIDTH:0] touch,
-  output logic slot_valid,
-  output logic [LABEL_WIDTH-1:0] slot_from
+  output logic [LABEL_WIDTH:0] touch
 );
 
   // previous line columns i - 1, i and i + 1
@@ -38,20 +36,5 @@ module ccl_pe
   assign foreground = pixel;
   assign run_start = pixel & ~left;
   assign run_end = pixel & ~right;
-
-  // one previous-line segment per position, so every segment and run that
-  // touch get a pair: a run start takes the segment starting above it, a run
-  // position the next segment to its right, a background position the
-  // segment above it for the run that starts next
-  logic own_segment;
-  logic next_segment;
-  logic over_segment;
-
-  assign own_segment = run_start & previous_foreground[1] & (LEFT_EDGE | ~previous_foreground[0]);
-  assign next_segment = ~RIGHT_EDGE & pixel & previous_foreground[2] & ~previous_foreground[1];
-  assign over_segment = ~RIGHT_EDGE & ~pixel & pixel_right & previous_foreground[1];
-
-  assign slot_valid = own_segment | next_segment | over_segment;
-  assign slot_from = next_segment & ~own_segment ? previous_label[2] : previous_label[1];
 
 endmodule

@@ -13,6 +13,7 @@ module ccl_pe_row
   input  logic admit_plane_first,
   input  logic admit_carry,
   input  logic [4:0] admit_merge_bound,
+  input  logic [NUM_PE-1:0] admit_boundary,
   input  logic [4:0] admit_fold_bound,
 
   output logic row_valid,
@@ -20,7 +21,6 @@ module ccl_pe_row
   output logic [10:0] row_line,
   output logic row_plane_first,
   output logic row_carry,
-  output logic [4:0] row_merge_bound,
   output logic [4:0] row_fold_bound,
   output logic [NUM_PE-1:0] row_pixels,
   output logic [NUM_PE-1:0] row_first_run,
@@ -28,8 +28,10 @@ module ccl_pe_row
   output logic [NUM_PE-1:0] row_fresh,
   output logic [NUM_PE-1:0][3:0] row_rank,
   output logic [4:0] row_fresh_count,
-  output logic [NUM_PE+1:0] row_slot_valid,
-  output logic [NUM_PE+1:0][LABEL_WIDTH-1:0] row_slot_from,
+  output logic [4:0] pair_count,
+  output logic [SEGMENT_LANES-1:0][LABEL_WIDTH-1:0] pair_from,
+  output logic [SEGMENT_LANES-1:0][LABEL_WIDTH-1:0] pair_to,
+  output logic [4:0] merge_unused,
 
   output logic [4:0] pending_valid,
   output logic [4:0][5:0] pending_index
@@ -41,89 +43,86 @@ module ccl_pe_row
     logic [10:0] line;
     logic plane_first;
     logic carry;
-    logic [4:0] merge_bound;
     logic [4:0] fold_bound;
     logic [NUM_PE-1:0] pixels;
-    logic [NUM_PE+1:0] slot_valid;
-    logic [NUM_PE+1:0][LABEL_WIDTH-1:0] slot_from;
   } word_t;
 
-  // touching minimum, run boundaries and merge slots per position
+  word_t entry;
+
+  assign entry.valid = admit;
+  assign entry.index = admit_index;
+  assign entry.line = admit_line;
+  assign entry.plane_first = admit_plane_first;
+  assign entry.carry = admit_carry;
+  assign entry.fold_bound = admit_fold_bound;
+  assign entry.pixels = admit_pixels;
+
+  // stage 1: the word, its previous-line window and the boundaries
+  word_t stage_1;
+  logic [NUM_PE+1:0] previous_foreground_1;
+  logic [NUM_PE+1:0][LABEL_WIDTH-1:0] previous_label_1;
+  logic [NUM_PE-1:0] boundary_1;
+  logic [4:0] merge_bound_1;
+
+  always_ff @(posedge clk) begin
+    stage_1 <= entry;
+    previous_foreground_1 <= admit_previous_foreground;
+    previous_label_1 <= admit_previous_label;
+    boundary_1 <= admit_boundary;
+    merge_bound_1 <= admit_merge_bound;
+    if (reset)
+      stage_1.valid <= 1'b0;
+  end
+
+  // touching minimum and run boundaries per position
   logic [NUM_PE-1:0] foreground;
   logic [NUM_PE-1:0] run_start;
   logic [NUM_PE-1:0] run_end;
   logic [NUM_PE-1:0][LABEL_WIDTH:0] touch;
-  logic [NUM_PE-1:0] pe_slot_valid;
-  logic [NUM_PE-1:0][LABEL_WIDTH-1:0] pe_slot_from;
 
   for (genvar i = 0; i < NUM_PE; i++) begin : g_pe
     ccl_pe #(
       .LEFT_EDGE(i == 0),
       .RIGHT_EDGE(i == NUM_PE - 1)
     ) u_pe (
-      .pixel_left(admit_pixels[(i + NUM_PE - 1) % NUM_PE]),
-      .pixel(admit_pixels[i]),
-      .pixel_right(admit_pixels[(i + 1) % NUM_PE]),
-      .previous_foreground(admit_previous_foreground[i +: 3]),
-      .previous_label(admit_previous_label[i +: 3]),
+      .pixel_left(stage_1.pixels[(i + NUM_PE - 1) % NUM_PE]),
+      .pixel(stage_1.pixels[i]),
+      .pixel_right(stage_1.pixels[(i + 1) % NUM_PE]),
+      .previous_foreground(previous_foreground_1[i +: 3]),
+      .previous_label(previous_label_1[i +: 3]),
       .foreground(foreground[i]),
       .run_start(run_start[i]),
       .run_end(run_end[i]),
-      .touch(touch[i]),
-      .slot_valid(pe_slot_valid[i]),
-      .slot_from(pe_slot_from[i])
+      .touch(touch[i])
     );
   end
 
-  word_t entry;
-
-  always_comb begin
-    entry.valid = admit;
-    entry.index = admit_index;
-    entry.line = admit_line;
-    entry.plane_first = admit_plane_first;
-    entry.carry = admit_carry;
-    entry.merge_bound = admit_merge_bound;
-    entry.fold_bound = admit_fold_bound;
-    entry.pixels = admit_pixels;
-
-    // slot 0 is column -1, slots 1 to 32 the positions, slot 33 column 32
-    entry.slot_valid[0] = admit_pixels[0] & admit_previous_foreground[0];
-    entry.slot_from[0] = admit_previous_label[0];
-    for (int i = 0; i < NUM_PE; i++) begin
-      entry.slot_valid[i+1] = pe_slot_valid[i];
-      entry.slot_from[i+1] = pe_slot_from[i];
-    end
-    entry.slot_valid[NUM_PE+1] = admit_pixels[NUM_PE-1] & admit_previous_foreground[NUM_PE+1];
-    entry.slot_from[NUM_PE+1] = admit_previous_label[NUM_PE+1];
-  end
-
-  // stage 1
-  word_t stage_1;
-  logic [NUM_PE-1:0] foreground_1;
-  logic [NUM_PE-1:0] run_start_1;
-  logic [NUM_PE-1:0] run_end_1;
-  logic [NUM_PE-1:0][LABEL_WIDTH:0] touch_1;
-
-  always_ff @(posedge clk) begin
-    stage_1 <= entry;
-    foreground_1 <= foreground;
-    run_start_1 <= run_start;
-    run_end_1 <= run_end;
-    touch_1 <= touch;
-    if (reset)
-      stage_1.valid <= 1'b0;
-  end
+  // merge pairs of neighbouring segments, in lanes at stage 2
+  ccl_segment_pairs u_pairs (
+    .clk(clk),
+    .reset(reset),
+    .valid(stage_1.valid),
+    .carry(stage_1.carry),
+    .merge_bound(merge_bound_1),
+    .pixels(stage_1.pixels),
+    .previous_foreground(previous_foreground_1),
+    .previous_label(previous_label_1),
+    .boundary(boundary_1),
+    .pair_count(pair_count),
+    .pair_from(pair_from),
+    .pair_to(pair_to),
+    .merge_unused(merge_unused)
+  );
 
   // stages 2 to 4: segmented minimum
   logic [NUM_PE-1:0][LABEL_WIDTH:0] run_minimum_4;
 
   ccl_segmented_bus u_bus (
     .clk(clk),
-    .foreground(foreground_1),
-    .run_start(run_start_1),
-    .run_end(run_end_1),
-    .touch(touch_1),
+    .foreground(foreground),
+    .run_start(run_start),
+    .run_end(run_end),
+    .touch(touch),
     .run_minimum(run_minimum_4)
   );
 
@@ -174,7 +173,6 @@ module ccl_pe_row
     row_line <= stage_4.line;
     row_plane_first <= stage_4.plane_first;
     row_carry <= stage_4.carry;
-    row_merge_bound <= stage_4.merge_bound;
     row_fold_bound <= stage_4.fold_bound;
     row_pixels <= stage_4.pixels;
     row_first_run <= first_run;
@@ -183,8 +181,6 @@ module ccl_pe_row
     for (int i = 0; i < NUM_PE; i++)
       row_rank[i] <= 4'(fresh_before[i] - 5'd1);
     row_fresh_count <= fresh_before[NUM_PE-1];
-    row_slot_valid <= stage_4.slot_valid;
-    row_slot_from <= stage_4.slot_from;
   end
 
   assign pending_valid = {row_valid, stage_4.valid, stage_3.valid, stage_2.valid, stage_1.valid};

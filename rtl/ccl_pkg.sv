@@ -12,7 +12,8 @@ package ccl_pkg;
   localparam int MAX_HEIGHT = 1080;
 
   // event lanes and queue depths
-  localparam int MERGE_LANES = 20;
+  localparam int SEGMENT_LANES = 17;
+  localparam int MERGE_LANES = SEGMENT_LANES + 1;
   localparam int FOLD_LANES = 16;
   localparam int MERGE_DEPTH = 32;
   localparam int FOLD_DEPTH = 32;

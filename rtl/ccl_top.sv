@@ -92,14 +92,14 @@ module ccl_top
   logic plane_active;
   logic ev_valid;
   logic [10:0] ev_y;
-  logic [4:0] ev_merge_count;
-  logic [MERGE_LANES-1:0][10:0] ev_merge_from;
-  logic [MERGE_LANES-1:0][10:0] ev_merge_to;
+  logic [4:0] merge_push_count;
+  logic [MERGE_LANES-1:0][10:0] merge_push_from;
+  logic [MERGE_LANES-1:0][10:0] merge_push_to;
   logic [4:0] ev_fold_count;
   logic [FOLD_LANES-1:0][10:0] ev_fold_label;
-  logic [FOLD_LANES-1:0][5:0] ev_fold_pixels;
-  logic [FOLD_LANES-1:0][10:0] ev_fold_xmin;
-  logic [FOLD_LANES-1:0][10:0] ev_fold_xmax;
+  logic [5:0] ev_fold_index;
+  logic [FOLD_LANES-1:0][4:0] ev_fold_first;
+  logic [FOLD_LANES-1:0][4:0] ev_fold_last;
   logic pe_valid;
   logic [11:0] pe_labels;
   logic pe_overflow;
@@ -124,16 +124,16 @@ module ccl_top
     .hold(hold),
     .idle(front_idle),
     .plane_active(plane_active),
+    .merge_push_count(merge_push_count),
+    .merge_push_from(merge_push_from),
+    .merge_push_to(merge_push_to),
     .ev_valid(ev_valid),
     .ev_y(ev_y),
-    .ev_merge_count(ev_merge_count),
-    .ev_merge_from(ev_merge_from),
-    .ev_merge_to(ev_merge_to),
     .ev_fold_count(ev_fold_count),
+    .ev_fold_index(ev_fold_index),
     .ev_fold_label(ev_fold_label),
-    .ev_fold_pixels(ev_fold_pixels),
-    .ev_fold_xmin(ev_fold_xmin),
-    .ev_fold_xmax(ev_fold_xmax),
+    .ev_fold_first(ev_fold_first),
+    .ev_fold_last(ev_fold_last),
     .pe_valid(pe_valid),
     .pe_labels(pe_labels),
     .pe_overflow(pe_overflow),
@@ -160,16 +160,16 @@ module ccl_top
   ccl_back u_back (
     .clk(clk),
     .reset(reset),
+    .merge_push_count(merge_push_count),
+    .merge_push_from(merge_push_from),
+    .merge_push_to(merge_push_to),
     .ev_valid(ev_valid),
     .ev_y(ev_y),
-    .ev_merge_count(ev_merge_count),
-    .ev_merge_from(ev_merge_from),
-    .ev_merge_to(ev_merge_to),
     .ev_fold_count(ev_fold_count),
+    .ev_fold_index(ev_fold_index),
     .ev_fold_label(ev_fold_label),
-    .ev_fold_pixels(ev_fold_pixels),
-    .ev_fold_xmin(ev_fold_xmin),
-    .ev_fold_xmax(ev_fold_xmax),
+    .ev_fold_first(ev_fold_first),
+    .ev_fold_last(ev_fold_last),
     .pe_valid(pe_valid),
     .pe_labels(pe_labels),
     .pe_overflow(pe_overflow),
