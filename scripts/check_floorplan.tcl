@@ -430,9 +430,67 @@ proc net_output {inst} {
   return NULL
 }
 
+# The input port that a net comes from through buffers and inverters, and the
+# number of inversions on the way
+proc port_source {net {inversions 0}} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list [$bterm getName] $inversions]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set input [$inst findITerm A]
+    if {[regexp {^(BUF|HB)} $master] && [$input getNet] ne "NULL"} {
+      return [port_source [$input getNet] $inversions]
+    } elseif {[string match INV* $master] && [$input getNet] ne "NULL"} {
+      return [port_source [$input getNet] [expr {$inversions + 1}]]
+    }
+  }
+  return {undriven 0}
+}
+
+# A flop without a scan twin is scanned through a multiplexer in front of D: an
+# AO22 with scan_en on A1, scan_en inverted on B1, the chain on A2 and the data
+# on B2. This gives the flop that such a multiplexer serves, or nothing.
+proc scan_mux_flop {inst} {
+  if {![string match AO22* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach {pin wanted} {A1 {scan_en 0} B1 {scan_en 1}} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    lassign [port_source $net] port inversions
+    if {$port ne [lindex $wanted 0] || $inversions % 2 != [lindex $wanted 1]} {
+      return ""
+    }
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return ""
+  }
+  set flops {}
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {[regexp {^(DFF|ASYNC_DFF)} [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend flops $load
+    }
+  }
+  if {[llength $flops] != 1 || [llength [$output getITerms]] != 2} {
+    return ""
+  }
+  return [lindex $flops 0]
+}
+
 # The scan inputs and scan outputs that a net reaches, directly or through
 # buffers and inverters (hold buffers sit in the chains; a functional buffer on
-# a flop's output reaches none).
+# a flop's output reaches none), or through a scan multiplexer.
 proc scan_loads {net {depth 0}} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -451,6 +509,8 @@ proc scan_loads {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
+    } elseif {[[$iterm getMTerm] getName] eq "A2" && [set flop [scan_mux_flop $inst]] ne ""} {
+      lappend found [list flop $flop]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       set output [net_output $inst]
       if {$output ne "NULL"} {
@@ -462,17 +522,31 @@ proc scan_loads {net {depth 0}} {
 }
 
 set scan_flops 0
+set muxed_flops 0
 set plain_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
   } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} {
-    lappend plain_flops "[$inst getName] ($master)"
+    set data [[$inst findITerm D] getNet]
+    set driver ""
+    if {$data ne "NULL"} {
+      foreach iterm [$data getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    if {$driver ne "" && [scan_mux_flop $driver] eq $inst} {
+      incr muxed_flops
+    } else {
+      lappend plain_flops "[$inst getName] ($master)"
+    }
   }
 }
 if {[llength $plain_flops] == 0} {
-  pass "full scan: $scan_flops scan flops, no flop without scan"
+  pass "full scan: $scan_flops scan flops and $muxed_flops flops behind a scan multiplexer, no flop without scan"
 } else {
   foreach flop $plain_flops {
     puts "      without scan: $flop"
@@ -514,7 +588,7 @@ foreach index [lsort -integer [dict keys $scan_inputs]] {
     incr length
     lappend clocks [clock_port [[$object findITerm CLK] getNet]]
     set net [net_output $object]
-    if {$net eq "NULL" || $length > $scan_flops} {
+    if {$net eq "NULL" || $length > $scan_flops + $muxed_flops} {
       set ended "an open after $length flops"
     }
   }
@@ -531,10 +605,10 @@ foreach index [lsort -integer [dict keys $scan_inputs]] {
 }
 if {[llength $lengths] == 0} {
   fail "scan: no scan_in port"
-} elseif {[llength $chain_problems] > 0 || $chained != $scan_flops} {
-  fail "scan: [join $chain_problems {, }]; $chained of $scan_flops scan flops on a chain"
+} elseif {[llength $chain_problems] > 0 || $chained != $scan_flops + $muxed_flops} {
+  fail "scan: [join $chain_problems {, }]; $chained of [expr {$scan_flops + $muxed_flops}] scan cells on a chain"
 } else {
-  pass "scan: every chain runs from scan_in to its scan_out on one clock, $chained scan flops in all"
+  pass "scan: every chain runs from scan_in to its scan_out on one clock, $chained scan cells in all"
 }
 set longest [tcl::mathfunc::max {*}[concat 0 $lengths]]
 set summary "scan: [llength $lengths] chains, the longest $longest flops; target 16 chains of at most 700"

@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Flops with an asynchronous set or reset (the reset synchronizers) have no scan twin.
+# Flops with an asynchronous set or reset (the reset synchronizers) have no scan
+# twin. The stitch puts a scan multiplexer in front of each.
 puts "scan_swap: $swapped flops swapped, [llength $left] other flops left as they are"
 foreach name $left {
   puts "scan_swap: not swapped $name"

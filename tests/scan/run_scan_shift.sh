@@ -11,7 +11,7 @@ odb=
 netlist=
 chains=
 out=$root/build/scan_shift
-limit=900
+limit=1800
 
 fail() {
   echo "SCAN_SHIFT FAIL: $*"
@@ -96,6 +96,7 @@ chains=$(cd "$(dirname "$chains")" && pwd)/$(basename "$chains")
 status=$?
 grep "^scan_shift: chain .* length" "$out/sim.log"
 grep "^scan_shift: [0-9]* flops" "$out/sim.log"
+grep "^scan_shift: rst_n" "$out/sim.log"
 elapsed=$((SECONDS - start))
 if [ $status -eq 124 ]; then
   fail "simulation timed out after $limit s"
@@ -107,4 +108,4 @@ elif ! grep -q "^SCAN_SHIFT PASS$" "$out/sim.log"; then
   fail "after $elapsed s, log in $out/sim.log"
 fi
 
-echo "SCAN_SHIFT PASS: every chain shifts with its listed length and inversion ($elapsed s)"
+echo "SCAN_SHIFT PASS: every chain shifts with its listed length and inversion, and each reset sets its synchronizer flops at their listed positions ($elapsed s)"
