@@ -505,24 +505,26 @@ on the free clock, so the gate's enable is known from the first clock edge in re
 Floorplan
 ---------
 
-The core is sized from the macro area and the cell area of the first synthesis, grown by 1.3 for scan,
-taps, repair and hold cells, at 54% utilization. Utilization is counted on the routed design as cells
-(taps, buffers and hold cells included, fill and decap excluded) and macros over the core.
+The core is sized from the macro area and the cell area after global routing, at 54% utilization.
+Utilization is counted on the routed design as cells (taps, buffers and hold cells included, fill and decap
+excluded) and macros over the core. The cell area after global routing is taken as the synthesized area
+grown by 1.195, the growth that the RTL frozen before the front-end rework showed from synthesis (12,159 um2)
+to global routing (14,400 um2) in run F1.
 
 =============================================== ================
 Item                                            Area (um2)
 =============================================== ================
 8 x ``fakeram_256x128`` (16.72 x 84.00 um)      11,236
 6 x ``fakeregfile_64x64`` (8.36 x 28.00 um)     1,404
-Synthesized cells (first synthesis)             12,047
-Cells after scan, taps, repair and hold, x 1.3  15,661
-Macros and cells                                28,301
-Core at 54%                                     52,400
+Synthesized cells                               10,906
+Cells after scan, taps, tree, repair and hold   13,030
+Macros and cells                                25,670
+Core at 54%                                     47,540
 =============================================== ================
 
-A rectangle of 2:1 on the placement grid gives a core of 324 x 162 um (6,000 sites by 600 rows, 52,488 um2,
-53.9%), of which the macros take 24%. The die adds a margin of 2.16 um on each side (328.32 x 166.32 um).
-The routed run gives the final utilization.
+A rectangle of 2:1 on the placement grid gives a core of 308.88 x 154.44 um (5,720 sites by 572 rows,
+47,703 um2, 53.8%), of which the macros take 26%. The die adds a margin of 2.16 um on each side (313.20 x
+158.76 um, 49,724 um2). The routed run gives the final utilization.
 
 Both macro types have all their signal pins on one side. The macros are therefore placed in mirrored pairs
 (one copy mirrored about the y axis) whose pin edges face a shared channel, and neighbouring pairs stand
@@ -540,8 +542,8 @@ Label table       South edge, flush with the   8 x 16.72    4 x 15 um    194 um 
 The PE row lies directly below the line memory. The 384 read bits and 384 write bits run only down the
 channels, and the carry loop spans the same 86 um. The ingress sits against the west pins below the PE row,
 because the mask port leaves only 358 ps inside the block. The bank pipelines and collars fill the table
-channels and their mouths. The merge and fold queues, the union engine and resolve occupy the 78 um band
-above the banks, and the egress sits at the east pins above them. West of the table row a strip of 130 um
+channels and their mouths. The merge and fold queues, the union engine and resolve occupy the 70 um band
+above the banks, and the egress sits at the east pins above them. West of the table row a strip of 115 um
 remains for the ring node, placed at the south-west corner by its pins, and the BIST controller lies in
 the centre. Macros are placed flush with the core edges so that no short rows remain beside them.
 ``scripts/check_floorplan.tcl`` checks the placed database against these settings.
@@ -550,9 +552,9 @@ the centre. Macros are placed flush with the core edges so that no short rows re
 Pins             Edge    Span along the edge from the core origin
 ================ ======= =================================================================
 ``s_mask_*``     west    4 to 128 um, on M4
-``m_desc_*``     east    92 to 158 um (above the table), on M4
+``m_desc_*``     east    92 to 150 um (above the table), on M4
 ``ring_*``       south   4 to 126 um, on M5
-clock, reset     north   94 to 318 um, on M5
+clock, reset     north   94 to 304 um, on M5
 and test
 ================ ======= =================================================================
 
