@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 CCL_BUILD ?= build/ccl
 CCL_THREADS ?= 8
+CCL_ROUTE_THREADS ?= $(CCL_THREADS)
 
 include flow/ccl/plan.mk
 
@@ -114,8 +115,13 @@ $(CCL_STAMPS)/route.sum: $(CCL_BUILD)/4_cts.odb $(CCL_ROUTE_INPUTS) FORCE
 $(CCL_BUILD)/5_1_grt.odb: $(CCL_STAMPS)/route.sum
 	$(call ccl_orfs,global-route,do-5_1_grt)
 
-$(CCL_BUILD)/5_route.odb: $(CCL_BUILD)/5_1_grt.odb
-	$(call ccl_orfs,detail-route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+# Detailed routing takes most of the run and may use its own thread count,
+# which its stamp holds, so that the stages before it keep theirs.
+$(CCL_STAMPS)/detail_route.sum: $(CCL_BUILD)/5_1_grt.odb FORCE
+	$(call ccl_stamp,,,$(CCL_BUILD)/5_1_grt.odb <(echo route threads $(CCL_ROUTE_THREADS)))
+
+$(CCL_BUILD)/5_route.odb: $(CCL_STAMPS)/detail_route.sum
+	$(call ccl_orfs,detail-route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(CCL_ROUTE_THREADS))
 
 $(CCL_BUILD)/6_final.odb: $(CCL_BUILD)/5_route.odb
 	$(call ccl_orfs,final,do-finish)
