@@ -165,13 +165,29 @@ report-timing:
 	    | grep -E '^ccl_|^  ' || exit 1; \
 	done
 
-# continuous integration: through placement, then the checks on the legal database
+# continuous integration: the flow through global placement and scan stitching,
+# then the checks side by side. Cells clear the macro keep-outs only once they
+# are legal, so the floorplan check reads the detail-placed database, which is
+# made beside the constraint, macro and supply checks of the stitched one.
+CI_PLACED_ODB = $(CCL_BUILD)/3_3_place_gp.odb
+
 ci-place:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -f $(CCL_MAKEFILE) $(PLACED_ODB) && \
-	$(MAKE) --no-print-directory -f $(CCL_MAKEFILE) check-place CHECK_ODB=$(PLACED_ODB) && \
-	$(MAKE) --no-print-directory -f $(CCL_MAKEFILE) check-floorplan CHECK_ODB=$(PLACED_ODB) && \
-	echo "ci-place $$(( $$(date +%s) - start )) s" | tee -a $(CCL_BUILD)/stage_times.txt
+	@$(MAKE) --no-print-directory -f $(CCL_MAKEFILE) $(CI_PLACED_ODB)
+	@mkdir -p $(CCL_BUILD)/reports; start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -f $(CCL_MAKEFILE) check-place CHECK_ODB=$(CI_PLACED_ODB) CHECK_GRID_FIXED=1 \
+	  > $(CCL_BUILD)/reports/ci_check_place.txt 2>&1 & place_pid=$$!; \
+	{ $(MAKE) --no-print-directory -f $(CCL_MAKEFILE) $(PLACED_ODB) && \
+	  $(MAKE) --no-print-directory -f $(CCL_MAKEFILE) check-floorplan CHECK_ODB=$(PLACED_ODB); } \
+	  > $(CCL_BUILD)/reports/ci_check_floorplan.txt 2>&1 & floorplan_pid=$$!; \
+	wait $$place_pid || status=1; \
+	echo "check-place $$(( $$(date +%s) - start )) s" | tee -a $(CCL_BUILD)/stage_times.txt; \
+	cat $(CCL_BUILD)/reports/ci_check_place.txt; \
+	wait $$floorplan_pid || status=1; \
+	echo "detail-place-check-floorplan $$(( $$(date +%s) - start )) s" | tee -a $(CCL_BUILD)/stage_times.txt; \
+	grep -E '^(pass|FAIL|OPEN|chain|check_floorplan|Error)' $(CCL_BUILD)/reports/ci_check_floorplan.txt; \
+	grep -q '^check_floorplan:' $(CCL_BUILD)/reports/ci_check_floorplan.txt || \
+	  tail -n 40 $(CCL_BUILD)/reports/ci_check_floorplan.txt; \
+	exit $$status
 
 flow-clean:
 	rm -rf $(CCL_BUILD)
