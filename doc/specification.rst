@@ -159,10 +159,10 @@ Admission   a       Previous-line words ``w`` and ``w + 1`` and column -1, with 
 1           a       Word, previous-line window of columns -1 to 32 (label and foreground) and boundaries
                     held in flops
 2           a + 1   Minimum per PE over the previous line's columns ``i - 1`` to ``i + 1`` (12-bit key,
-                    bit 11 set for none), run starts and ends, segmented minimum over distances 1 and 2.
+                    bit 11 set for none), run starts and ends, segmented minimum over distance 1.
                     Segment pairs: label copy across background, boundary at column 32, prefix count and
                     compaction into 17 lanes, return of unused merge credits. Segment pairs leave from flops.
-3           a + 2   Distances 4 and 8
+3           a + 2   Distances 2, 4 and 8
 4           a + 3   Distance 16, run-end value copied back across each run
 5           a + 4   First-run mask, runs that need a fresh label, their rank in the word and their count
 6 (carry)   a + 5   Carry against the first run's in-word minimum (12-bit compare and select, none is all
@@ -238,11 +238,12 @@ sends the three pairs (7, 5), (5, 3) and (4, 3). Its bound is two segments (colu
 columns ``32w`` to ``32w + 31``) and the carry, with no saving because pixel 31 is foreground, which is
 three.
 
-Admission decides with the bound from entry, but the word reserves the smaller of it and the joined bound:
-the boundaries that a run joins in columns -1 to 31, found in the admission cycle from registers, plus one
-when pixel 31 is foreground (for the boundary at column 32) and one when the carry applies. Both are upper
-bounds of what the word sends. A background word under alternating pixels has an entry bound of 16 and a
-joined bound of 0, so it is admitted against 16 free credits but holds none.
+The joined bound is the number of boundaries that a run joins in columns -1 to 31, found in the admission
+cycle from registers, plus one when pixel 31 is foreground (for the boundary at column 32) and one when the
+carry applies. Both bounds are upper bounds of what the word sends. The joined bound is too deep to decide
+admission in the word's first cycle, so a word admitted at once reserves its entry bound, and a word that
+waits is judged by, and reserves, the smaller of the two from its second cycle on. A background word under
+alternating pixels has an entry bound of 16 and a joined bound of 0.
 
 The largest merge bound is 18, within the 17 segment lanes and the carry lane, and the largest fold bound is
 16, within the 16 fold lanes. A solid word under a solid line reserves three merge credits and one fold

@@ -198,10 +198,10 @@ module ccl_admission
       boundary[s] = admit_previous_foreground[s+1] & ~admit_previous_foreground[s] & reach[s];
   end
 
-  // The word reserves the smaller of its two merge bounds. The count of joined
-  // boundaries, plus one for column 32 and one for the carry, is often far lower
-  // than the bound from entry, but it is too deep for the admission decision in
-  // the word's first cycle, so a word that waits is judged by it from then on.
+  // The count of joined boundaries, plus one for column 32 and one for the
+  // carry, is often far lower than the bound from entry, but it is too deep for
+  // the word's first cycle. A word admitted at once reserves its entry bound,
+  // and a word that waits is judged by, and reserves, the smaller of the two.
   logic [5:0] boundary_count;
   logic [5:0] joined_bound;
   logic [4:0] merge_reserve;
@@ -236,7 +236,7 @@ module ccl_admission
   logic signed [7:0] merge_free_next;
   logic signed [7:0] fold_free_next;
 
-  assign merge_free_next = 8'(merge_free) - (admit ? 8'(merge_reserve) : 8'd0) + 8'(merge_unused) + 8'(carry_unused)
+  assign merge_free_next = 8'(merge_free) - (admit ? 8'(merge_need) : 8'd0) + 8'(merge_unused) + 8'(carry_unused)
                            + 8'(merge_credit_return);
   assign fold_free_next = 8'(fold_free) - (admit ? 8'(held_fold_bound) : 8'd0) + 8'(fold_unused) + 8'(fold_credit_return);
 
@@ -261,7 +261,7 @@ module ccl_admission
   assign admit_line = held_line;
   assign admit_plane_first = held_plane_first;
   assign admit_carry = held_carry;
-  assign admit_merge_bound = merge_reserve;
+  assign admit_merge_bound = merge_need;
   assign admit_boundary = boundary;
   assign admit_fold_bound = held_fold_bound;
 

@@ -21,7 +21,6 @@ module ccl_segment_pairs
 );
 
   localparam int COLUMNS = NUM_PE + 2;
-  localparam int SLOTS = NUM_PE + 1;
 
   // label of the nearest previous-line foreground to the left that one current
   // run reaches across background, by a segmented copy
@@ -53,50 +52,45 @@ module ccl_segment_pairs
     end
   end
 
-  // slot s is the boundary between window columns s - 1 and s; the last one,
-  // at column 32, needs the line memory read and is decided here
-  logic [SLOTS-1:0] slot_valid;
-  logic last_split;
-  logic last_start;
-
-  assign last_split = previous_foreground[COLUMNS-1] & previous_foreground[COLUMNS-2] & pixels[NUM_PE-1] &
-                      (previous_label[COLUMNS-1] != previous_label[COLUMNS-2]);
-  assign last_start = previous_foreground[COLUMNS-1] & ~previous_foreground[COLUMNS-2] & reach[COLUMNS-2];
-  assign slot_valid = {last_split | last_start, boundary};
-
-  // lane of each slot
-  logic [SLOTS-1:0][5:0] slot_before;
-  logic [SLOTS-1:0][5:0] slot_shift;
-  logic [5:0] count;
+  // Slot s is the boundary between window columns s - 1 and s. Slots 0 to 31
+  // come registered from admission and are packed by a log shifter. The last
+  // slot, at column 32, needs the line memory read, so it is decided here and
+  // goes straight into the lane after them.
+  logic [NUM_PE-1:0][4:0] slot_before;
+  logic [NUM_PE-1:0][4:0] slot_shift;
+  logic [5:0] boundary_count;
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++)
-      slot_before[s] = 6'(slot_valid[s]);
-    for (int level = 0; level < 6; level++) begin
-      for (int s = SLOTS - 1; s >= (1 << level); s--)
+    for (int s = 0; s < NUM_PE; s++)
+      slot_before[s] = 5'(boundary[s]);
+    for (int level = 0; level < 5; level++) begin
+      for (int s = NUM_PE - 1; s >= (1 << level); s--)
         slot_before[s] = slot_before[s] + slot_before[s - (1 << level)];
     end
-    for (int s = 0; s < SLOTS; s++)
-      slot_shift[s] = 6'(s) + 6'(slot_valid[s]) - slot_before[s];
-    count = slot_before[SLOTS-1];
+    for (int s = 0; s < NUM_PE; s++)
+      slot_shift[s] = 5'(s) + 5'(boundary[s]) - slot_before[s];
   end
 
-  // compaction, one distance bit per level
-  logic [SLOTS-1:0] live;
-  logic [SLOTS-1:0][LABEL_WIDTH-1:0] lane_from;
-  logic [SLOTS-1:0][LABEL_WIDTH-1:0] lane_to;
-  logic [SLOTS-1:0][5:0] distance;
+  ccl_bit_count #(.WIDTH(NUM_PE), .COUNT_WIDTH(6), .LEVELS(5)) u_boundary_count (
+    .bits(boundary),
+    .count(boundary_count)
+  );
+
+  logic [NUM_PE-1:0] live;
+  logic [NUM_PE-1:0][LABEL_WIDTH-1:0] lane_from;
+  logic [NUM_PE-1:0][LABEL_WIDTH-1:0] lane_to;
+  logic [NUM_PE-1:0][4:0] distance;
 
   always_comb begin
-    live = slot_valid;
-    for (int s = 0; s < SLOTS; s++) begin
+    live = boundary;
+    for (int s = 0; s < NUM_PE; s++) begin
       lane_from[s] = reach_label[s];
       lane_to[s] = previous_label[s + 1];
     end
     distance = slot_shift;
-    for (int level = 0; level < 6; level++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (s + (1 << level) < SLOTS && live[s + (1 << level)] && distance[s + (1 << level)][level]) begin
+    for (int level = 0; level < 5; level++) begin
+      for (int s = 0; s < NUM_PE; s++) begin
+        if (s + (1 << level) < NUM_PE && live[s + (1 << level)] && distance[s + (1 << level)][level]) begin
           live[s] = 1'b1;
           lane_from[s] = lane_from[s + (1 << level)];
           lane_to[s] = lane_to[s + (1 << level)];
@@ -107,6 +101,17 @@ module ccl_segment_pairs
       end
     end
   end
+
+  logic last_split;
+  logic last_start;
+  logic last_valid;
+  logic [5:0] count;
+
+  assign last_split = previous_foreground[COLUMNS-1] & previous_foreground[COLUMNS-2] & pixels[NUM_PE-1] &
+                      (previous_label[COLUMNS-1] != previous_label[COLUMNS-2]);
+  assign last_start = previous_foreground[COLUMNS-1] & ~previous_foreground[COLUMNS-2] & reach[COLUMNS-2];
+  assign last_valid = last_split | last_start;
+  assign count = boundary_count + 6'(last_valid);
 
   // the carry pair, sent later, is reserved only when the first run touches a
   // previous-line label
@@ -128,8 +133,13 @@ module ccl_segment_pairs
     pair_count <= valid & ~reset ? count[4:0] : 5'd0;
     merge_unused <= valid & ~reset ? merge_bound - count[4:0] - 5'(carry & first_touch) : 5'd0;
     for (int lane = 0; lane < SEGMENT_LANES; lane++) begin
-      pair_from[lane] <= lane_from[lane];
-      pair_to[lane] <= lane_to[lane];
+      if (6'(lane) == boundary_count) begin
+        pair_from[lane] <= reach_label[COLUMNS-2];
+        pair_to[lane] <= previous_label[COLUMNS-1];
+      end else begin
+        pair_from[lane] <= lane_from[lane];
+        pair_to[lane] <= lane_to[lane];
+      end
     end
   end
 

@@ -11,7 +11,7 @@ module ccl_segmented_bus
 
   localparam logic [LABEL_WIDTH:0] NONE = '1;
 
-  // stage 2: prefix minimum over distances 1 and 2
+  // stage 2: prefix minimum over distance 1, behind the touching minimum
   logic [NUM_PE-1:0][LABEL_WIDTH:0] value_a;
   logic [NUM_PE-1:0] cut_a;
   logic [NUM_PE-1:0] end_a;
@@ -29,7 +29,7 @@ module ccl_segmented_bus
       cut[i] = run_start[i] | ~foreground[i];
     end
 
-    for (int level = 0; level < 2; level++) begin
+    for (int level = 0; level < 1; level++) begin
       value_shift = value;
       cut_shift = cut;
       for (int i = 0; i < NUM_PE; i++) begin
@@ -50,7 +50,7 @@ module ccl_segmented_bus
     end_a <= run_end | ~foreground;
   end
 
-  // stage 3: distances 4 and 8
+  // stage 3: distances 2, 4 and 8
   logic [NUM_PE-1:0][LABEL_WIDTH:0] value_b;
   logic [NUM_PE-1:0] cut_b;
   logic [NUM_PE-1:0] end_b;
@@ -65,7 +65,7 @@ module ccl_segmented_bus
 
     value = value_a;
     cut = cut_a;
-    for (int level = 2; level < 4; level++) begin
+    for (int level = 1; level < 4; level++) begin
       value_shift = value;
       cut_shift = cut;
       for (int i = 0; i < NUM_PE; i++) begin
