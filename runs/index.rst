@@ -4,10 +4,11 @@ Runs
 Each row is one run of the flow on the full design, at 891 MHz. Slack is at the slow corner for setup and
 the fast corner for hold, in the ``func`` mode (``bist`` gave the same figures). Runs up to F1 are read by
 the flow's own timing report (``make report-timing``) on placement-estimated parasitics; R1 is read by
-``signoff run`` on extracted parasitics, where hold is the worst of every mode and corner. The SRAM views are
-typical-only, so every figure that includes an SRAM path is an estimate. Area is standard-cell area without
-fill. P4 is the placement of commit 8789739 (RTL of b748919); R1 is its layout with the flow of 94c9905,
-made as described in ``first_full_run.rst``.
+``signoff run`` on extracted parasitics, where hold is the worst of every mode and corner. E1 is read by the
+ECO stage on R1's extracted parasitics, with global-route estimates for its new nets, before detailed routing.
+The SRAM views are typical-only, so every figure that includes an SRAM path is an estimate. Area is
+standard-cell area without fill. P4 is the placement of commit 8789739 (RTL of b748919); R1 is its layout
+with the flow of 94c9905, made as described in ``first_full_run.rst``.
 
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 Run   RTL commit Stage reached   Setup WNS  Setup TNS  Hold WNS   Overflow DRC   Cell area    Record
@@ -21,6 +22,7 @@ S1    13f2ca0    scan (copy)     not timed  not timed  not timed  none     none 
 P4    b748919    placement       -664.8 ps  -668.8 ps  -7.4 ps    none     none  not read     first_full_run.rst
 R1    b748919    sign-off        +3.5 ps    0          -10.8 ps   0        0     13,944 um2   first_full_run.rst
 F1    2da2574    global route    +5.9 ps    0          +4.1 ps    0        none  14,400 um2   first_full_run.rst
+E1    b748919    ECO, global     +3.5 ps    0          +5.1 ps    none     none  +31 buffers  hold_eco.rst
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 
 The bench figures come from ``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants`` and

@@ -1,0 +1,63 @@
+SIGNOFF ?= signoff
+CCL_ECO = $(CCL_BUILD)/eco
+CCL_ECO_OUT = $(abspath $(CCL_ECO))
+CCL_ECO_ODB = $(CCL_ECO)/6_final.odb
+CCL_ECO_GDS = $(CCL_ECO)/6_final.gds
+CCL_ECO_MODES = func shift bist
+CCL_ECO_INPUTS = $(CCL_COMMON) flow/ccl/eco.mk flow/ccl/eco.tcl flow/ccl/eco_route.tcl flow/ccl/route.mk flow/ccl/global_route.tcl \
+	flow/lib/corner_views.tcl flow/lib/wire_rc.tcl $(foreach mode,$(CCL_ECO_MODES),constraints/ccl_$(mode).sdc) \
+	constraints/ccl.sdc
+
+# Hold is repaired to this margin in ps at both corners. The new nets are timed
+# on global-route estimates until sign-off extracts them.
+CCL_ECO_HOLD_MARGIN ?= 5
+
+CCL_ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/ccl/eco.tcl RUN_LOG_NAME_STEM=6_eco LOG_DIR=$(CCL_ECO_OUT)/logs \
+	CCL_ECO_ODB=$(CCL_OUT)/6_final.odb CCL_ECO_SPEF=$(CCL_ECO_OUT)/parasitics CCL_ECO_OUT=$(CCL_ECO_OUT) \
+	CCL_ECO_HOLD_MARGIN=$(CCL_ECO_HOLD_MARGIN) CCL_ECO_MODES="$(CCL_ECO_MODES)"
+CCL_ECO_ROUTE_RUN = run RUN_SCRIPT=$(CURDIR)/flow/ccl/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	LOG_DIR=$(CCL_ECO_OUT)/logs CCL_ECO_OUT=$(CCL_ECO_OUT)
+CCL_ECO_GDS_RUN = do-gds RESULTS_DIR=$(CCL_ECO_OUT) OBJECTS_DIR=$(CCL_ECO_OUT)/objects \
+	LOG_DIR=$(CCL_ECO_OUT)/logs REPORTS_DIR=$(CCL_ECO_OUT)/reports
+
+.PHONY: eco
+
+eco: $(CCL_ECO_ODB) $(CCL_ECO_GDS)
+
+# parasitics of the routed database, extracted by sign-off itself
+$(CCL_ECO)/parasitics/SS.spef $(CCL_ECO)/parasitics/FF.spef &: $(CCL_BUILD)/6_final.odb $(CCL_BUILD)/6_final.gds
+	$(SIGNOFF) run signoff/ccl.toml --only parasitics -D final=$(CCL_BUILD)/6_final --out $(CCL_ECO)/signoff \
+	  -j $(CCL_THREADS)
+	@mkdir -p $(CCL_ECO)/parasitics
+	cp $(CCL_ECO)/signoff/parasitics/SS.spef $(CCL_ECO)/signoff/parasitics/FF.spef $(CCL_ECO)/parasitics/
+
+# hold repair, legalization of the new cells and global route of their nets,
+# then detailed route and fill
+$(CCL_STAMPS)/eco.sum: $(CCL_BUILD)/6_final.odb $(CCL_ECO)/parasitics/SS.spef $(CCL_ECO_INPUTS) FORCE
+	$(call ccl_stamp,,,$(CCL_BUILD)/6_final.odb $(CCL_ECO)/parasitics/FF.spef)
+
+$(CCL_ECO)/6_eco_grt.odb: $(CCL_STAMPS)/eco.sum
+	$(call ccl_orfs,eco,$(CCL_ECO_RUN))
+
+$(CCL_ECO_ODB): $(CCL_ECO)/6_eco_grt.odb
+	$(call ccl_orfs,eco-route,$(CCL_ECO_ROUTE_RUN))
+
+# GDS streamed from the repaired database, with the macros' own layouts
+$(CCL_ECO_GDS): $(CCL_ECO_ODB)
+	$(call ccl_orfs,eco-gds,$(CCL_ECO_GDS_RUN))
+
+# setup and hold in every mode and corner, one corner a session as sign-off
+# times them, on the parasitics of a sign-off run of that database
+EXTRACTED_ODB ?= $(CCL_ECO_ODB)
+EXTRACTED_SPEF ?= build/signoff/ccl/parasitics
+EXTRACTED_CORNERS ?= SS TT FF
+
+.PHONY: report-extracted
+
+report-extracted:
+	@set -o pipefail; for mode in $(CCL_ECO_MODES); do for corner in $(EXTRACTED_CORNERS); do \
+	  FLOW_HOME=$(FLOW_HOME) CCL_ODB=$(EXTRACTED_ODB) CCL_SDC=constraints/ccl_$$mode.sdc \
+	    CCL_SPEF=$(EXTRACTED_SPEF)/$$corner.spef CCL_CORNER=$$corner CCL_SCRATCH=$(CCL_ECO)/liberty_$$corner \
+	    $(OPENROAD) -exit -no_splash -threads 1 flow/lib/extracted_timing.tcl | grep -E '^[a-z]+ [STF]{2} |^  ' \
+	    || exit 1; \
+	done; done
