@@ -48,7 +48,7 @@ SRAM_SPEF ?= build/signoff/ccl/parasitics/SS.spef
 own-checks:
 	@status=0; failed=""; \
 	for check in xprop-netlist floorplan-final sram-slack scan-shift; do \
-	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	  $(MAKE) --no-print-directory $$check NETLIST=build/ccl/1_2_yosys.v || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	echo "own checks failed:$${failed:- none}"; \
 	exit $$status
