@@ -151,3 +151,62 @@ Resolve cycles from ``+test=fences`` (last beat to end-of-plane record): 1,817 f
 71,422 cycles for 64,800 words each. The loss is admission waiting for fold credits, since the fold queue
 drains one fold per cycle; 0.9229 words per cycle meets the acceptance bar of 0.9 but not the 0.931 that 64
 planes in 5 ms need.
+
+Survivors of the reworked front end
+-----------------------------------
+
+The mutant run on the reworked RTL (commit 2fe351e) caught 25 of 30 in the general draw, one short of the
+bar. Its survivors were a fold lane's pixel count, a partial sum of the joined-boundary count at
+admission, one bit of PE 20's key compare, and the BIST and collar gate mutants of the earlier run. Two
+cases were added, and each new check was run by hand on a copy of the RTL with the mutant applied.
+
+=========================== ================================================ ===========================
+Mutant                      Effect                                           Verdict
+=========================== ================================================ ===========================
+``rtl/ccl_back.sv:104``     bit 3 of fold lane 8's pixel count stuck at 0,   caught by ``+test=directed``
+                            so the ninth run of a word loses 8 pixels when   (``fold_lane_counts``)
+                            it has 8 to 15
+``rtl/ccl_bit_count.sv:21`` the joined-boundary count adds one whenever      caught by ``+test=fences``
+                            boundary 10 is not joined, so a word reserves    (``reserve_shift_odd`` and
+                            one merge credit more than the rule gives        ``reserve_shift_even``)
+``rtl/ccl_pe.sv:27``        PE 20 compares column 19 with bit 3 set          equivalent at the ports
+``rtl/ccl_bist.sv:196``     as before                                        equivalent at the ports
+``rtl/ccl_clock_gate.sv:8`` as before                                        equivalent at the ports
+=========================== ================================================ ===========================
+
+``fold_lane_counts`` holds every word of ``k`` one-pixel runs followed by a run of 8 to ``32 - 2k``
+pixels, for ``k`` from 0 to 12, so each of the lanes 0 to 12 carries pixel counts with bit 3 set. Lanes 13
+to 15 never can, because the run in lane ``k`` starts at column ``2k`` or later. A second plane mirrors
+every word. On the mutant the first such run in lane 8 gives a descriptor with a count of 7 instead of 15.
+
+The boundary mutant changes only how soon words are admitted. The specification gives credits as counts of
+segments, runs and joined boundaries, never as positions in the word, so a plane shifted by one column
+inside its words must stream in exactly as many cycles. ``reserve_shift_odd`` and ``reserve_shift_even``
+are such twins: in every word a bar, 15 teeth that take its label, and a run under the first eight teeth,
+which sends seven equal pairs with an entry bound of 14. The words wait on merge credits while the equal
+pairs drain at the FIFO head. The fence run requires equal cycles from the first beat to the end-of-plane
+record. Both twins take 1,080 cycles on the design; on the mutant the odd twin, whose boundary 10 is never
+joined, takes 1,082. Each twin is a case of its own because a plane's first beat can wait in the input
+buffer while the plane before it resolves, which first made the twins differ by 136 cycles on the design.
+
+PE 20's compare changes its minimum only where column 19 holds a label below column 20's and bit 3 of it
+is 0. Columns 19 and 20 lie in one line memory word, written once by one word's broadcast. Two foreground
+pixels next to each other belong to one run and are stored with one label, an unlabeled run is stored as
+background, and background forces the key to none (all ones). So the two keys are either equal, or one of
+them is none, and setting bit 3 of a label never lifts it to none. Line 0 masks the previous line, and every
+later line reads only words the line before it wrote. The proof of the mutant run does not close because
+it cuts out the line memory macros, whose read data is then free.
+
+The specification says that admission decides with the entry bound. The RTL judges a waiting word by its
+reservation from its second cycle on, as recorded for the front-end rework, and the reserve-shift twins
+wait in this way. The twin check does not depend on which rule applies.
+
+With these cases, ``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants`` on the RTL of
+2fe351e passed bench, coverage and mutants. The general draw caught 27 of 30 (90%, bar 85%), with 15 caught
+by ``test=directed`` and 29 by ``test=fences``, and the control draw caught 19 of 20. The survivors are the
+three general mutants shown above to be equivalent at the ports and the ingress mutant of the control draw
+(``start_pending``). The twelve runs took 396 s of wall time together on a loaded machine.
+
+Not checked: the reserve-shift check was run by hand on the mutant with one plane per case before the twins
+were split into two cases, and the final form only in the mutant run. No exact cycle count of a plane is
+checked, since the specification does not give the merge FIFO's latency from push to head.

@@ -182,6 +182,7 @@ module ccl_tb;
   longint plane_start_cycle = 0;
   int committed_height = DEFAULT_HEIGHT;
   int report_resolve = 0;
+  longint plane_total_cycles [$];
   logic resolve_per_label = 0;
   logic send_abort = 0;
 
@@ -265,6 +266,7 @@ module ccl_tb;
         else begin
           $display("resolve cycles %0d (plane %0d, labels %0d, objects %0d, %0d cycles from its first beat to its last)",
             cycle - plane_end_cycles[0], record[119:112], record[27:16], record[11:0], plane_stream_cycles[0]);
+          plane_total_cycles.push_back(cycle - plane_end_cycles[0] + plane_stream_cycles[0]);
           if (cycle - plane_end_cycles[0] > RESOLVE_CYCLE_LIMIT)
             fail($sformatf("plane %0d took %0d cycles from its last beat to its end-of-plane record, limit %0d",
               record[119:112], cycle - plane_end_cycles[0], RESOLVE_CYCLE_LIMIT));
@@ -1005,7 +1007,7 @@ module ccl_tb;
       "shape_solid", "r1_word_edge", "r1_solid_half", "r3_line_edge", "r3_line_edge_wide", "narrow_w1",
       "narrow_w2", "narrow_w3", "tiny_single_beat", "random_dense", "resolve_window", "edge_columns_w1",
       "edge_columns_w2", "edge_columns_w3", "edge_columns_w5", "edge_columns_w30", "closed_u_in_word",
-      "closed_u_word_edge", "carry_fresh_run"});
+      "closed_u_word_edge", "carry_fresh_run", "fold_lane_counts"});
   endtask
 
   task automatic test_workload();
@@ -1395,6 +1397,15 @@ module ccl_tb;
     resolve_per_label = 1;
     run_cases('{"resolve_far_folds"});
     resolve_per_label = 0;
+
+    // the credit rules depend on counts alone, so twin planes shifted by one column take equal time
+    plane_total_cycles.delete();
+    run_cases('{"reserve_shift_odd", "reserve_shift_even"});
+    if (plane_total_cycles.size() != 2)
+      fail($sformatf("reserve_shift: %0d planes timed, expected 2", plane_total_cycles.size()));
+    else if (plane_total_cycles[0] != plane_total_cycles[1])
+      fail($sformatf("reserve_shift: twin planes took %0d and %0d cycles from first beat to end-of-plane record",
+        plane_total_cycles[0], plane_total_cycles[1]));
 
     load_case("r7_rail_posts");
     if (case_beats == 0) return;

@@ -422,6 +422,50 @@ def case_resolve_window():
     return 1, 64, beats_of(first, 1) + beats_of(second, 1) + beats_of(third, 1)
 
 
+def case_fold_lane_counts():
+    # k one-pixel runs, then a run of 8 or more pixels in fold lane k, for every k that leaves room for
+    # one (0 to 12), so every such lane carries a pixel count with bit 3 set. the second plane mirrors
+    # the words, which puts the long run in lane 0 after the short ones
+    words = []
+    for k in range(13):
+        for length in range(8, 32 - 2 * k + 1):
+            word = np.zeros(32, dtype=np.uint8)
+            word[0:2 * k:2] = 1
+            word[2 * k:2 * k + length] = 1
+            words.append(word)
+    width = 8
+    lines = -(-len(words) // (2 * width))
+    plain = blank(2 * lines, width)
+    for i, word in enumerate(words):
+        line, w = divmod(i, 2 * width)
+        plain[2 * line, 32 * w:32 * w + 32] = word
+    mirrored = plain.copy()
+    for w in range(2 * width):
+        mirrored[:, 32 * w:32 * w + 32] = plain[:, 32 * w + 31:32 * w - 1 if w else None:-1]
+    return width, 2 * lines, beats_of(plain, width) + beats_of(mirrored, width)
+
+
+def reserve_plane(offset, groups=3):
+    # in every word a bar, 15 teeth under it that take its label, and a run under the first eight
+    # teeth, which sends seven pairs of equal labels and leaves seven boundaries unjoined. the entry
+    # bound (14) exceeds the free merge credits, so admission follows the reservation (7). the plane
+    # is shifted by one column against its twin, which changes no bound and no pair. each twin is a case
+    # of its own, because a plane's first beat can wait in the input buffer while the plane before it
+    # resolves.
+    width = 8
+    mask = blank(4 * groups - 1, width)
+    for group in range(groups):
+        top = 4 * group
+        for w in range(2 * width):
+            x = 32 * w + offset
+            mask[top, x:x + 29] = 1
+            mask[top + 1, x:x + 29:2] = 1
+            mask[top + 2, x:x + 15] = 1
+    return mask
+
+
+
+
 # sustained workload
 
 def road_plane(seed, target_objects):
@@ -577,6 +621,9 @@ CASES = {
     "narrow_w3": lambda: narrow(3),
     "random_dense": case_random_dense,
     "resolve_window": case_resolve_window,
+    "fold_lane_counts": case_fold_lane_counts,
+    "reserve_shift_odd": lambda: (8, 11, beats_of(reserve_plane(1), 8)),
+    "reserve_shift_even": lambda: (8, 11, beats_of(reserve_plane(2), 8)),
     "workload_road": case_workload_road,
 }
 
