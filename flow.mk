@@ -2,8 +2,10 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 CCL_BUILD ?= build/ccl
-CCL_THREADS ?= 8
-CCL_ROUTE_THREADS ?= $(CCL_THREADS)
+# Results repeat only at a fixed thread count, so both counts are pinned here:
+# four for every stage, as CI runs them, and eight for detailed routing.
+CCL_THREADS ?= 4
+CCL_ROUTE_THREADS ?= 8
 
 include flow/ccl/plan.mk
 
