@@ -517,7 +517,7 @@ Item                                            Area (um2)
 =============================================== ================
 8 x ``fakeram_256x128`` (16.72 x 84.00 um)      11,236
 6 x ``fakeregfile_64x64`` (8.36 x 28.00 um)     1,404
-Synthesized cells                               10,906
+Synthesized cells (commit e1f1f3b)              10,906
 Cells after scan, taps, tree, repair and hold   13,030
 Macros and cells                                25,670
 Core at 54%                                     47,540
@@ -624,14 +624,15 @@ entries until they reach the FIFO head.
 Size
 ----
 
-The block synthesizes flat to 93,382 cells (10,906 um2) and 10,518 flops, with 14 macros (12,640 um2) and
-13.3% LVT, 70.4% RVT and 16.3% SLVT cells. This is the size of the RTL after the front-end rework; the RTL
-frozen before it gave 100,841 cells (12,159 um2) and 14,080 flops, and the first synthesis 99,021 cells. The
+The block synthesizes flat to 94,051 cells (10,972 um2) and 10,525 flops, with 14 macros (12,640 um2) and
+13.5% LVT, 67.0% RVT and 19.6% SLVT cells. This is the size of the RTL after the front-end rework (commit
+1191fac); the RTL frozen before it gave 100,841 cells (12,159 um2) and 14,080 flops, and the first synthesis
+99,021 cells. The
 planned size of 50,000 cells is corrected to the reworked figure, and the function is kept.
 
-The figures per unit below come from one synthesis of the whole block with its hierarchy kept (the flow's
-synthesis with ``SYNTH_HIERARCHICAL`` set, so each unit is mapped on its own and nothing is shared or merged
-across units). They add up to more cells than the flat synthesis, and the flop counts include registers that
+The figures per unit below come from the flow's synthesis with ``SYNTH_HIERARCHICAL`` set, so that each
+unit is mapped on its own and nothing is shared or merged across units, of the frozen RTL and of the
+reworked RTL before stage 2 was split with stage 3 (commit e1f1f3b). They add up to more cells than the flat synthesis, and the flop counts include registers that
 the flat synthesis merges.
 
 ============================================ ========== ========== ========== ==========
