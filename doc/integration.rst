@@ -317,9 +317,11 @@ The following items are open. The block abstract above gives the figures of R1, 
 RTL before the front-end rework; run R3 of the reworked RTL (commit 1191fac) replaces them once it is
 routed and signed off.
 
-* Run R3 is being routed. Its clock tree meets the clock slew, port-register and SRAM margins on
-  estimates (worst clock pin 127 ps, port registers within 12.4 ps of the mean, worst SRAM path 33.8 ps),
-  and its extraction and sign-off are the next result.
+* Run R3 is being routed. Its clock tree meets the clock slew and port-register limits on estimates
+  (worst clock pin 119 ps, port registers within 18.2 ps of the mean), and its extraction and sign-off are
+  the next result.
+* Two table bank reads into the union engine keep only 2.0 and 16.1 ps of the 30 ps SRAM margin on R3's
+  estimates.
 * Hold missed by up to 10.8 ps on R1. The ECO stage (``make eco``) repairs it on estimates, but its
   detailed route has not finished, so no layout carries it yet.
 * The sustained throughput of 0.9203 words per cycle meets the acceptance bar of 0.9 but not the 0.931 that

@@ -45,3 +45,48 @@ A start of R2's clock tree stage at six threads found the synthesis stamp change
 flow's command line, thread count included, so the whole flow would have been redone. It was stopped
 before it wrote anything, the synthesis stamp was set back by hand to its four-thread hash, and the stage
 was started again at four threads. Commit 92e9dc2 gives detailed routing a thread count of its own.
+
+R3: commit 1191fac
+------------------
+
+R3 builds the RTL of 1191fac (stage 2 split with stage 3) with the flow of 0827ac1, whose clock tree step
+taps each SRAM clock from its measured read and write slack and checks the port registers against the mean
+arrival. Its detailed routing runs at eight threads (``CCL_ROUTE_THREADS=8``).
+
+Synthesis gave 94,051 cells (10,972 um2), 10,525 flops and 19.6% SLVT cells. The stitch wrote chain 0 with
+690 flops, chains 1 to 14 with 689 and chain 15 with 189 on ``ring_clk`` (the committed
+``views/scan_chains.txt``), with 32 scan port buffers, and the shift simulation passed on the placed
+netlist::
+
+    scan_shift: rst_n pulsed on 2 of 2 u_core_reset flops holding 0, ring_rst_n on 2 of 2 u_ring_reset flops holding 0
+    SCAN_SHIFT PASS: every chain shifts with its listed length and inversion, and each reset sets its synchronizer flops at their listed positions (643 s)
+
+Placed timing (``make report-timing``, ideal clocks)::
+
+    ccl_func setup (slow corner): WNS -27.9 ps, TNS -1234.9 ps
+         -27.9 ps  24 stages  u_back.label_table.g_bank[0].bank.ram.u_macro/rd_out[10] -> u_back.union_engine.queue_op[0]$_DFF_P_/D
+         -27.9 ps  16 stages  u_front.u_broadcast.cast_label[131]$_SDFF_PN1_/QN -> u_front.u_event_compactor.group_shift_7[63]$_DFF_P_/D
+    ccl_func hold (fast corner): WNS -7.0 ps, TNS -232.9 ps
+
+Stage 2 no longer appears, and the worst path is within the 56 ps (5% of the period) that placement may
+miss by. The clock tree step (29 minutes) found::
+
+    cts_post: port registers of clk at slow: mean 392.3 ps, furthest -18.2 ps (u_back.egress.m_desc_tdata\[71\]$_DFFE_PP_)
+    cts_post: port registers of clk at fast: mean 247.4 ps, furthest -12.4 ps (u_core_reset.first_stage$_DFF_PN1_)
+    cts_post: port registers of ring_clk at slow: mean 124.7 ps, furthest +10.0 ps (u_ring_reset.first_stage$_DFF_PN1_)
+    cts_post: 0 port registers on buffers of their own
+
+Setup repair after the tree ended at +0.03 ps on the flow's SDC, and hold repair inserted 5,664 buffers to
+reach its 15 ps margin. The project's SRAM slack script on that database (placement estimates, 30 ps
+target) reads::
+
+    sram_slack: FAIL u_back.label_table.g_bank[6].bank.ram.u_macro        read     16.1 ps  ... -> u_back.union_engine.queue_label[15]$_DFF_P_/D
+    sram_slack: FAIL u_back.label_table.g_bank[7].bank.ram.u_macro        read      2.0 ps  ... -> u_back.union_engine.queue_label[15]$_DFF_P_/D
+    sram_slack: worst 2.0 ps (u_back.label_table.g_bank[7].bank.ram.u_macro read), target 30 ps
+    sram_slack: FAIL 3 of 28 path groups below target or untimed
+
+The line memory reads, which missed on the frozen RTL, now keep 148 to 216 ps, because the read data ends
+in flops at stage 1. The table reads into the union engine's request queue are the ones left: for banks 6
+and 7 no tap of the tree leaves 30 ps on both the read and the write, and the flow's repair does not know
+the read margin, since its SDC adds the 30 ps only where a macro captures. This stays open
+(``sram_slack``) for a change of the union engine's read logic or of the repair's margin.

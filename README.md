@@ -33,10 +33,10 @@ marked so. Both SRAM macros have typical-only timing views, so every SRAM figure
 |---|---|---|---|---|---|
 | core clock | 891 MHz (1,122 ps), every mode, slow corner | -27.9 ps placed; +0.03 ps after the tree's repair (flow SDC, estimates); R1 +3.5 ps extracted | R3, R1 | 1191fac, b748919 | met on R1; R3 not yet extracted |
 | hold | every mode, fast and slow corners | R1 -10.8 ps extracted (`scan_in[11]`, 18 endpoints at FF); the ECO stage repairs R1 to +5.1 ps on estimates but its detailed route has not finished | R1, E1 | b748919 | open |
-| SRAM paths | 30 ps setup with collars | every read and write of the 14 macros 30 ps or more after the tree, worst 33.8 ps (estimate, flow session) | R3 | 1191fac | met on estimates |
-| clock slew | Liberty and SDC limits | worst clock pin 127 ps after the tree (limit 320 ps); R1 478 ps | R3, R1 | 1191fac | met on estimates |
+| SRAM paths | 30 ps setup with collars | after the tree: worst 2.0 ps (table bank 7 read into the union engine), 3 of 28 path groups below 30 ps; line memory reads 148 ps or more (estimates) | R3 | 1191fac | open |
+| clock slew | Liberty and SDC limits | worst clock pin 119 ps after the tree (limit 320 ps), no slew violator; R1 478 ps | R3, R1 | 1191fac | met on estimates |
 | port buffers | a buffer at each switching port | 32 of 32 scan ports buffered by the stitch | R3 | 1191fac | met at placement |
-| port registers | within 5% of the period of the mean clock arrival | within 12.4 ps of the mean after the tree (limit 56 ps); R1 195 ps | R3, R1 | 1191fac | met on estimates |
+| port registers | within 5% of the period of the mean clock arrival | within 18.2 ps of the mean after the tree (limit 56 ps); R1 195 ps | R3, R1 | 1191fac | met on estimates |
 | ring clock | 200 MHz, asynchronous | setup +1,965 ps; crossings pass | R1 | b748919 | met on R1 |
 | scan shift | 100 MHz | shift simulation passes on all 16 chains of the placed netlist, resets included; R1 setup +6,577 ps | R3, R1 | 1191fac, b748919 | met |
 | scan chains | 16 chains of at most 700 flops, `ring_clk` apart | 15 chains of 689 to 690 on `clk`, one of 189 on `ring_clk` (10,525 flops) | R3 | 1191fac | met |
