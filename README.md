@@ -45,8 +45,8 @@ marked so. Both SRAM macros have typical-only timing views, so every SRAM figure
 | 64 planes in 5 ms | 0.931 words per cycle | 0.9203 | bench | aa146cd | open |
 | March C- on all 14 macros | at most 4,000 cycles, pass/fail per macro | 2,884 cycles, 14 pass bits read | bench | aa146cd | met |
 | size | about 50,000 cells (ceiling 100,000 in the limits) | 94,051 synthesized, 10,525 flops | R3 | 1191fac | within the ceiling, over the plan (the specification gives the size as built) |
-| SLVT share | at most 35% of cells | 19.6% synthesized | R3 | 1191fac | met at synthesis |
-| utilization | 54%, rectangle near 2:1 | core 308.88 x 154.44 um (2:1), derived at 54%; routed figure from R3 | R3 | 1191fac | open until routed |
+| SLVT share | at most 35% of cells | 12.2% of 105,443 cells after global routing | R3 | 1191fac | met at global route |
+| utilization | 54%, rectangle near 2:1 | 52.9% after global routing (cells 12,576 um2, macros 12,640 um2), core 308.88 x 154.44 um (2:1) | R3 | 1191fac | met at global route |
 | die area (goal) | at most 52,200 um2 | 49,724 um2 (313.20 x 158.76 um) | R3 | 1191fac | met |
 | signals | M1 to M7 | R1 routed on M2 to M7, no router violation; DRC deck and LVS by connectivity pass | R1 | b748919 | met on R1 |
 | static IR drop | 3% per rail, 6 mW per table macro, 2 mW per line macro | VDD 2.63%, VSS 1.93% at 142.8 mW | R1 | b748919 | met on R1 |
