@@ -90,3 +90,14 @@ in flops at stage 1. The table reads into the union engine's request queue are t
 and 7 no tap of the tree leaves 30 ps on both the read and the write, and the flow's repair does not know
 the read margin, since its SDC adds the 30 ps only where a macro captures. This stays open
 (``sram_slack``) for a change of the union engine's read logic or of the repair's margin.
+
+Global routing took 43 minutes. The first pass overflowed and three extra iterations cleared it::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 3/30
+    Total          5582141       1171931           20.99%             0 /  0 /  0
+
+On global-route parasitics setup fell to -37.6 ps (1,171 endpoints, most in the PE row's stages 2 and 3),
+and the repair brought it back to +0.05 ps on the flow's SDC; hold repair added 210 buffers. The floorplan
+check passes every item on the global-routed database (``rtl_freeze.rst`` gives the area). Detailed routing
+started at eight threads.
