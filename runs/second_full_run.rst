@@ -101,3 +101,23 @@ On global-route parasitics setup fell to -37.6 ps (1,171 endpoints, most in the 
 and the repair brought it back to +0.05 ps on the flow's SDC; hold repair added 210 buffers. The floorplan
 check passes every item on the global-routed database (``rtl_freeze.rst`` gives the area). Detailed routing
 started at eight threads.
+
+Four-state run
+--------------
+
+CI on commit eeb7081 failed the four-state run of the synthesized netlist (R3's netlist, the same file)::
+
+    xprop: s_mask_tready unknown in 4382 cycles, first at 693396 ps
+    xprop: m_desc_tvalid unknown in 4385 cycles, first at 690030 ps
+    xprop: m_desc_tlast unknown in 4384 cycles, first at 691152 ps
+    XPROP FAIL: netlist, unknown or missing outputs after reset (162 s), log in build/xprop/netlist/sim.log
+
+The netlist of e1f1f3b passes (run again: 0 violations). Netlists of e1f1f3b with only the admission change
+of 1191fac, or with only its segment pair and segmented bus changes, both fail with the same 13,154
+violations, so neither change is the cause by its logic. A value dump of the failing run shows the plane
+labeled and folded correctly, resolve starting with one label, and the first unknown control value in the
+combining term of label table bank 0 in the first cycle of the walk, from where it reaches the access
+port, the walk counters and the descriptor port. A trace of that term's fan-in through the netlist reaches
+data registers that are never written in this run (the union engine's request queue, the fold queue head,
+the walk's labels), which the logic masks with known valid bits in the RTL; which of them the new netlist
+lets through is not found yet. The check stays in as a miss (``four_state`` in ``signoff/pending``).
