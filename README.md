@@ -54,7 +54,7 @@ marked so. Both SRAM macros have typical-only timing views, so every SRAM figure
 | four-state reset | no unknown control output after reset | fails on the synthesized netlist of 1191fac: `m_desc_tvalid`, `m_desc_tlast` and `s_mask_tready` unknown from the first walk of resolve; passes on the netlist of e1f1f3b | R3, R2 | 1191fac, e1f1f3b | open |
 | sign-off | SIGNOFF PASS in every mode | R1 SIGNOFF FAIL (hold, port skew, clock slew, scan port buffers); R3 not yet run | R1 | b748919 | open |
 | protocol model | no error, each model under 5 minutes | no error; 200 s and 140 s on a loaded machine | `make model` | 68e2bce | met |
-| CI | about 20 minutes | 56 minutes on a loaded machine (global placement about 20 of them) | rehearsal | cd4091e with the CI changes of f3b2911 | open |
+| CI | about 20 minutes, every step passing | 39 minutes beside a detailed route (global placement 21 of them); 7 steps pass, the four-state run fails | rehearsal | eeb7081 | open |
 
 The runs are recorded in `runs/` (`runs/second_full_run.rst` for this pass, `runs/rtl_rework.rst` for the
 rework, `runs/hold_eco.rst` for the ECO stage).
@@ -70,7 +70,7 @@ rework, `runs/hold_eco.rst` for the ECO stage).
   credits over the four workload planes. Two changes to the merge reservation gained little
   (`runs/rtl_rework.rst`).
 - The cell count is about twice the planned 50,000; the specification gives the size as built.
-- CI takes about 35 to 56 minutes against an aim of 20; timing-driven global placement is most of it.
+- CI takes about 39 minutes against an aim of 20; timing-driven global placement is 21 of them.
 - Mutants: four survivors cannot be seen at the ports (`runs/bench.rst` gives why for each).
 - The four-state run fails on the netlist of 1191fac (and so in CI). The unknown first reaches a control
   flop in the label table's bank 0 arbitration, in the first cycle of the first walk, and spreads from
