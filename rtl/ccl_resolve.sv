@@ -180,9 +180,10 @@ module ccl_resolve (
       active <= 1'b0;
       done <= 1'b0;
       carry_valid <= 1'b0;
-      // the count is reset as well, because synthesis can build its clear at walk start
-      // from its own feedback, which a four-state netlist simulation cannot resolve
+      // the counts are reset as well, because synthesis can build their clear at walk
+      // start from their own feedback, which a four-state netlist simulation cannot resolve
       objects <= 12'd0;
+      in_flight <= 3'd0;
     end else begin
       done <= 1'b0;
       if (!active) begin
