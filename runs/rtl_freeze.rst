@@ -50,6 +50,8 @@ e1f1f3b   Merge pairs from the previous line at stage  14,076 scan flops could n
 1191fac   Stage 2 split with stage 3, the column 32    Placement of e1f1f3b (run R2) left stage 2 at -93.6 ps at
           boundary out of the log shifter, the         the slow corner
           boundary count off the free count
+e376270   Reset of resolve's in-flight count           The four-state run of the netlist of 1191fac failed on
+                                                       the count's unknown top bit at the walk's start
 ========= ============================================ ==========================================================
 
 Run R3 built 1191fac through global routing. The floorplan check on its global-routed database reads::

@@ -119,5 +119,16 @@ labeled and folded correctly, resolve starting with one label, and the first unk
 combining term of label table bank 0 in the first cycle of the walk, from where it reaches the access
 port, the walk counters and the descriptor port. A trace of that term's fan-in through the netlist reaches
 data registers that are never written in this run (the union engine's request queue, the fold queue head,
-the walk's labels), which the logic masks with known valid bits in the RTL; which of them the new netlist
-lets through is not found yet. The check stays in as a miss (``four_state`` in ``signoff/pending``).
+the walk's labels), which the logic masks with known valid bits in the RTL, and to resolve's in-flight
+count.
+
+A dump of the failing run then showed the top bit of resolve's in-flight count still unknown after the
+walk's start, where the RTL clears the count: synthesis had built that clear from the count's own
+feedback, as it had for the object count before (6d4fe38). Commit e376270 resets the count with the
+block. The bench passes unchanged on it, and the four-state run of its netlist passes::
+
+    xprop: 817 core and 183 ring cycles, 0 violations
+    XPROP PASS: netlist, control outputs known after reset (45 s)
+
+R3 keeps the RTL of 1191fac, so its own four-state run fails; the fix changes only the reset of one
+register.

@@ -51,10 +51,10 @@ marked so. Both SRAM macros have typical-only timing views, so every SRAM figure
 | signals | M1 to M7 | R1 routed on M2 to M7, no router violation; DRC deck and LVS by connectivity pass | R1 | b748919 | met on R1 |
 | static IR drop | 3% per rail, 6 mW per table macro, 2 mW per line macro | VDD 2.63%, VSS 1.93% at 142.8 mW | R1 | b748919 | met on R1 |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.52% lines, 99.00% branches; 27 of 30 and 19 of 20 | bench | aa146cd | met |
-| four-state reset | no unknown control output after reset | fails on the synthesized netlist of 1191fac: `m_desc_tvalid`, `m_desc_tlast` and `s_mask_tready` unknown from the first walk of resolve; passes on the netlist of e1f1f3b | R3, R2 | 1191fac, e1f1f3b | open |
+| four-state reset | no unknown control output after reset | passes on the synthesized netlist of e376270; failed on that of 1191fac (resolve's in-flight count, fixed by its reset) | own run | e376270 | met |
 | sign-off | SIGNOFF PASS in every mode | R1 SIGNOFF FAIL (hold, port skew, clock slew, scan port buffers); R3 not yet run | R1 | b748919 | open |
 | protocol model | no error, each model under 5 minutes | no error; 200 s and 140 s on a loaded machine | `make model` | 68e2bce | met |
-| CI | about 20 minutes, every step passing | 39 minutes beside a detailed route (global placement 21 of them); 7 steps pass, the four-state run fails | rehearsal | eeb7081 | open |
+| CI | about 20 minutes, every step passing | 39 minutes beside a detailed route (global placement 21 of them); 7 steps passed and the four-state run failed, since fixed | rehearsal | eeb7081 | open |
 
 The runs are recorded in `runs/` (`runs/second_full_run.rst` for this pass, `runs/rtl_rework.rst` for the
 rework, `runs/hold_eco.rst` for the ECO stage).
@@ -72,12 +72,6 @@ rework, `runs/hold_eco.rst` for the ECO stage).
 - The cell count is about twice the planned 50,000; the specification gives the size as built.
 - CI takes about 39 minutes against an aim of 20; timing-driven global placement is 21 of them.
 - Mutants: four survivors cannot be seen at the ports (`runs/bench.rst` gives why for each).
-- The four-state run fails on the netlist of 1191fac (and so in CI). The unknown first reaches a control
-  flop in the label table's bank 0 arbitration, in the first cycle of the first walk, and spreads from
-  there to the walk and the descriptor port. The netlist of e1f1f3b passes, and each of the two RTL changes
-  of 1191fac alone makes it fail with the same 13,154 violations, so the unknown comes from a register
-  that synthesis masked before and no longer does; which register is not found yet
-  (`runs/second_full_run.rst`).
 - Icarus does not compile the RTL as written, so the four-state run is made on the synthesized netlist.
 
 ## Using the repository
