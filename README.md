@@ -67,8 +67,8 @@ rework, `runs/hold_eco.rst` for the ECO stage).
   16.1 ps of the 30 ps. For banks 6 and 7 no tap of the tree leaves the margin on both the read and the
   write, and the flow's repair does not know the read margin; the union engine's read logic or the
   repair's margin must change.
-- R3 is the RTL of 1191fac; the later fix e376270 (reset of resolve's in-flight count) has not been laid
-  out, and the committed chain list is that of its placement.
+- R3 is the RTL of 1191fac; the later fix e376270 (reset of resolve's in-flight count) has been placed
+  (same chain lengths, the committed chain list) but not routed.
 - Hold: the ECO stage (`make eco`) repairs R1's misses on estimates, but its detailed route reroutes the whole
   block and was stopped at 19 GB beside other runs, so `make final` and `make signoff` do not run it yet.
 - Throughput 0.9203 meets the 0.9 acceptance bar but not the 0.931 that 64 planes in 5 ms need. Words wait
