@@ -498,7 +498,11 @@ level. The read data goes to the function without a multiplexer.
 Scan replaces all flops, collar flops included, and stitches 16 chains by location, each of at most 700
 flops. The ``ring_clk`` flops have a separate chain, and no chain mixes clocks. The ASAP7 scan flop has only
 an inverted output, and the chains invert at each flop. The flow swaps flops for scan flops with an
-OpenDB script because ``scan_replace`` fails on ASAP7. The only clock gates are those of the collars.
+OpenDB script because ``scan_replace`` fails on ASAP7. No scan flop of the kit has an asynchronous set, so
+the four reset synchronizer flops keep their flops and get a scan multiplexer in front of D, selected by
+``scan_en``. The stitch cuts each clock's flops into equal wedges around their centre, so chain heads and
+tails lie near the middle of the clock tree, and every scan port gets a buffer of its own. The only clock
+gates are those of the collars.
 ``test_mode`` reaches their test enable (SE) through the ``test`` field of the BIST operation, which
 ``ccl_top`` sets after the register stages, so that no shifting flop lies on it. The collar enable flop runs
 on the free clock, so the gate's enable is known from the first clock edge in reset.
