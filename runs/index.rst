@@ -24,7 +24,7 @@ R1    b748919    sign-off        +3.5 ps    0          -10.8 ps   0        0    
 F1    2da2574    global route    +5.9 ps    0          +4.1 ps    0        none  14,400 um2   first_full_run.rst
 E1    b748919    ECO, global     +3.5 ps    0          +5.1 ps    none     none  +31 buffers  hold_eco.rst
 R2    e1f1f3b    clock tree      -93.6 ps   -32.0 ns   -6.9 ps    none     none  10,906 um2   second_full_run.rst
-R3    1191fac    global route    +0.05 ps   0          +15.0 ps   0        none  12,576 um2   second_full_run.rst
+R3    1191fac    detailed route  +0.05 ps   0          +15.0 ps   0        0     12,576 um2   second_full_run.rst
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 
 The bench figures come from ``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants`` and
