@@ -7,19 +7,18 @@ bounding box) and an end-of-plane record on a second AXI4-Stream. Configuration,
 reached over an 8-bit daisy-chained register ring on its own clock. The block is one flat level in ASAP7 at
 891 MHz with 14 SRAM macros (8 label table banks of 256 x 128, 6 line memory macros of 64 x 64).
 
-![Routed layout, run R1](doc/images/ccl_routed.png)
+![Routed layout, run R3](doc/images/ccl_routed.png)
 
-The picture is the routed database of run R1 (trial RTL of commit b748919, before the front-end rework and
-the smaller outline), drawn by
-`scripts/layout_picture.py`: line memory along the north edge, label table banks along the south edge, front
-end in blue, back end in green, ingress in orange, ring and crossings in magenta, BIST in red, unnamed
-synthesis cells in white.
+The picture is the routed database of run R3 (RTL of commit 1191fac), drawn by `scripts/layout_picture.py`:
+line memory along the north edge, label table banks along the south edge, front end in blue, back end in
+green, ingress in orange, ring and crossings in magenta, BIST in red, unnamed synthesis cells in white.
 
 **The design is not signed off.** This pass reworked the front end so that its 10,525 flops fit the 16 scan
 chains of at most 700 (merge pairs now come from the previous line at stage 2, `runs/rtl_rework.rst`),
 shrank the outline to 54% of the reworked block, scanned the reset synchronizers behind scan multiplexers,
 gave every scan port and every SRAM clock pin a buffer of its own, and added a hold ECO stage. Run R3 builds
-commit 1191fac (RTL) with the flow of 0827ac1 and is being routed; its sign-off is the next result. The
+commit 1191fac (RTL) with the flow of 0827ac1; it is routed with no violation, and its sign-off is the next
+result. The
 figures below name the run and the commit they come from: R1 is the layout of the trial RTL (b748919), R3 the
 reworked RTL (1191fac), and "bench" the `signoff run --only lock,design,bench,coverage,mutants` of aa146cd.
 
@@ -61,8 +60,8 @@ rework, `runs/hold_eco.rst` for the ECO stage).
 
 ### Open
 
-- Run R3 is being routed; its extraction, sign-off and the project's own checks on the routed database give
-  the next figures. Until then every R3 figure above rests on estimates.
+- Run R3 is routed with no router violation; its extraction, sign-off and the project's own checks on the
+  routed database give the next figures. Until then every R3 timing figure above rests on estimates.
 - SRAM margin: after R3's tree two table bank reads into the union engine's request queue keep 2.0 and
   16.1 ps of the 30 ps. For banks 6 and 7 no tap of the tree leaves the margin on both the read and the
   write, and the flow's repair does not know the read margin; the union engine's read logic or the
