@@ -17,26 +17,27 @@ green, ingress in orange, ring and crossings in magenta, BIST in red, unnamed sy
 chains of at most 700 (merge pairs now come from the previous line at stage 2, `runs/rtl_rework.rst`),
 shrank the outline to 54% of the reworked block, scanned the reset synchronizers behind scan multiplexers,
 gave every scan port and every SRAM clock pin a buffer of its own, and added a hold ECO stage. Run R3 builds
-commit 1191fac (RTL) with the flow of 0827ac1; it is routed with no violation, and its sign-off is the next
-result. The
+commit 1191fac (RTL) with the flow of 0827ac1; it is routed with no violation, and `signoff run` on it
+passes every check but setup (-11.2 ps at the slow corner, 8 endpoints), as far as the run had gone at this
+landing (below). The
 figures below name the run and the commit they come from: R1 is the layout of the trial RTL (b748919), R3 the
 reworked RTL (1191fac), and "bench" the `signoff run --only lock,design,bench,coverage,mutants` of aa146cd.
 
 ## Targets and results
 
-Figures of R1 come from `signoff run signoff/ccl.toml` on its final database (extracted, slow, typical and
-fast corners). Figures of R3 rest on the flow's own timing with placement or global-route estimates and are
-marked so. Both SRAM macros have typical-only timing views, so every SRAM figure is an estimate.
+Figures of R3 marked "extracted" come from `signoff run signoff/ccl.toml -j 12` on its final database
+(extracted, slow, typical and fast corners); the other R3 figures rest on the flow's own timing with
+placement or global-route estimates and are marked so. Both SRAM macros have typical-only timing views, so every SRAM figure is an estimate.
 
 | target | specification | measured | run | commit | state |
 |---|---|---|---|---|---|
-| core clock | 891 MHz (1,122 ps), every mode, slow corner | -27.9 ps placed; +0.03 ps after the tree's repair (flow SDC, estimates); R1 +3.5 ps extracted | R3, R1 | 1191fac, b748919 | met on R1; R3 not yet extracted |
-| hold | every mode, fast and slow corners | R1 -10.8 ps extracted (`scan_in[11]`, 18 endpoints at FF); the ECO stage repairs R1 to +5.1 ps on estimates but its detailed route has not finished | R1, E1 | b748919 | open |
+| core clock | 891 MHz (1,122 ps), every mode, slow corner | -11.2 ps extracted in func and bist at SS, 8 endpoints from stage 1 into the segment pair lanes (25.7 ps in all); shift met | R3 | 1191fac | open |
+| hold | every mode, fast and slow corners | passes in every mode and corner, extracted, with no ECO; R1 had -10.8 ps | R3 | 1191fac | met |
 | SRAM paths | 30 ps setup with collars | after the tree: worst 2.0 ps (table bank 7 read into the union engine), 3 of 28 path groups below 30 ps; line memory reads 148 ps or more (estimates) | R3 | 1191fac | open |
-| clock slew | Liberty and SDC limits | worst clock pin 119 ps after the tree (limit 320 ps), no slew violator; R1 478 ps | R3, R1 | 1191fac | met on estimates |
-| port buffers | a buffer at each switching port | 32 of 32 scan ports buffered by the stitch | R3 | 1191fac | met at placement |
-| port registers | within 5% of the period of the mean clock arrival | within 18.2 ps of the mean after the tree (limit 56 ps); R1 195 ps | R3, R1 | 1191fac | met on estimates |
-| ring clock | 200 MHz, asynchronous | setup +1,965 ps; crossings pass | R1 | b748919 | met on R1 |
+| clock slew | Liberty and SDC limits | electrical check passes (slew, capacitance), extracted; worst clock pin 119 ps after the tree | R3 | 1191fac | met |
+| port buffers | a buffer at each switching port | passes (32 scan ports buffered by the stitch) | R3 | 1191fac | met |
+| port registers | within 5% of the period of the mean clock arrival | clocks check passes in every mode and corner, extracted; R1 had 195 ps | R3 | 1191fac | met |
+| ring clock | 200 MHz, asynchronous | setup met; crossings pass | R3 | 1191fac | met |
 | scan shift | 100 MHz | shift simulation passes on all 16 chains of the placed netlist, resets included; R1 setup +6,577 ps | R3, R1 | 1191fac, b748919 | met |
 | scan chains | 16 chains of at most 700 flops, `ring_clk` apart | 15 chains of 689 to 690 on `clk`, one of 189 on `ring_clk` (10,525 flops) | R3 | 1191fac | met |
 | full scan | every flop, collars included | every flop; the four reset synchronizer flops behind scan multiplexers | R3 | 1191fac | met |
@@ -47,11 +48,11 @@ marked so. Both SRAM macros have typical-only timing views, so every SRAM figure
 | SLVT share | at most 35% of cells | 12.2% of 105,443 cells after global routing | R3 | 1191fac | met at global route |
 | utilization | 54%, rectangle near 2:1 | 52.9% after global routing (cells 12,576 um2, macros 12,640 um2), core 308.88 x 154.44 um (2:1) | R3 | 1191fac | met at global route |
 | die area (goal) | at most 52,200 um2 | 49,724 um2 (313.20 x 158.76 um) | R3 | 1191fac | met |
-| signals | M1 to M7 | R1 routed on M2 to M7, no router violation; DRC deck and LVS by connectivity pass | R1 | b748919 | met on R1 |
-| static IR drop | 3% per rail, 6 mW per table macro, 2 mW per line macro | VDD 2.63%, VSS 1.93% at 142.8 mW | R1 | b748919 | met on R1 |
+| signals | M1 to M7 | routed, no router violation; routing, DRC deck and LVS by connectivity pass | R3 | 1191fac | met |
+| static IR drop | 3% per rail, 6 mW per table macro, 2 mW per line macro | VDD 1.71%, VSS 1.70% at 136 mW (workload, typical corner) | R3 | 1191fac | met |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.52% lines, 99.00% branches; 27 of 30 and 19 of 20 | bench | aa146cd | met |
 | four-state reset | no unknown control output after reset | passes on the synthesized netlist of e376270; failed on that of 1191fac (resolve's in-flight count, fixed by its reset) | own run | e376270 | met |
-| sign-off | SIGNOFF PASS in every mode | R1 SIGNOFF FAIL (hold, port skew, clock slew, scan port buffers); R3 not yet run | R1 | b748919 | open |
+| sign-off | SIGNOFF PASS in every mode | R3: every check passed but slack (setup -11.2 ps); clocks and electrical fail only on their pending rows, now removed; the run's last checks (rtl, levels, goals, faults, record) had not ended at this landing | R3 | 1191fac | open |
 | protocol model | no error, each model under 5 minutes | no error; 200 s and 140 s on a loaded machine | `make model` | 68e2bce | met |
 | CI | about 20 minutes, every step passing | 39 minutes beside a detailed route (global placement 21 of them); 7 steps passed and the four-state run failed, since fixed | rehearsal | eeb7081 | open |
 
@@ -60,16 +61,19 @@ rework, `runs/hold_eco.rst` for the ECO stage).
 
 ### Open
 
-- Run R3 is routed with no router violation; its extraction, sign-off and the project's own checks on the
-  routed database give the next figures. Until then every R3 timing figure above rests on estimates.
+- Setup: R3 misses by 11.2 ps at the slow corner in func and bist on 8 paths from stage 1 into the segment
+  pair lanes (`u_front.u_pe_row.u_pairs.pair_from`), the stage-2 logic that the rework created. An ECO
+  resize on the routed database, or moving the lane packing's last level into stage 3, is next.
+- The project's own checks on R3's routed database had not ended at this landing; its four-state run fails
+  by the known in-flight count, fixed in e376270.
 - SRAM margin: after R3's tree two table bank reads into the union engine's request queue keep 2.0 and
   16.1 ps of the 30 ps. For banks 6 and 7 no tap of the tree leaves the margin on both the read and the
   write, and the flow's repair does not know the read margin; the union engine's read logic or the
   repair's margin must change.
 - R3 is the RTL of 1191fac; the later fix e376270 (reset of resolve's in-flight count) has been placed
   (same chain lengths, the committed chain list) but not routed.
-- Hold: the ECO stage (`make eco`) repairs R1's misses on estimates, but its detailed route reroutes the whole
-  block and was stopped at 19 GB beside other runs, so `make final` and `make signoff` do not run it yet.
+- Hold ECO stage (`make eco`): written and shown on R1's database up to global routing; R3 needs no hold
+  repair, and the stage's detailed route has not been seen to finish.
 - Throughput 0.9203 meets the 0.9 acceptance bar but not the 0.931 that 64 planes in 5 ms need. Words wait
   about 10,900 cycles for fold credits (the fold FIFO drains one fold a cycle) and about 4,000 for merge
   credits over the four workload planes. Two changes to the merge reservation gained little
