@@ -317,13 +317,13 @@ The following items are open. The block abstract above gives the figures of R1, 
 RTL before the front-end rework; run R3 of the reworked RTL (commit 1191fac) replaces them once it is
 routed and signed off.
 
-* Run R3 is being routed. Its clock tree meets the clock slew and port-register limits on estimates
-  (worst clock pin 119 ps, port registers within 18.2 ps of the mean), and its extraction and sign-off are
-  the next result.
+* Run R3 is routed and signed off except for setup, which misses by 11.2 ps at the slow corner in func and
+  bist on 8 paths into the segment pair lanes. Hold, the clock checks (port registers), the electrical
+  checks, routing, the DRC deck, LVS and IR drop (VDD 1.71%, VSS 1.70% at 136 mW) pass on it.
 * Two table bank reads into the union engine keep only 2.0 and 16.1 ps of the 30 ps SRAM margin on R3's
-  estimates.
-* Hold missed by up to 10.8 ps on R1. The ECO stage (``make eco``) repairs it on estimates, but its
-  detailed route has not finished, so no layout carries it yet.
+  estimates after the tree.
+* The hold ECO stage (``make eco``) is written but its detailed route has not been seen to finish; R3
+  needs no hold repair.
 * The sustained throughput of 0.9203 words per cycle meets the acceptance bar of 0.9 but not the 0.931 that
   64 planes in 5 ms need. Words wait for fold credits and, in bursts of pairs, for merge credits.
 * The cell count (94,051 synthesized) is about twice the planned 50,000. The function is unchanged.

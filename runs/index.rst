@@ -24,7 +24,7 @@ R1    b748919    sign-off        +3.5 ps    0          -10.8 ps   0        0    
 F1    2da2574    global route    +5.9 ps    0          +4.1 ps    0        none  14,400 um2   first_full_run.rst
 E1    b748919    ECO, global     +3.5 ps    0          +5.1 ps    none     none  +31 buffers  hold_eco.rst
 R2    e1f1f3b    clock tree      -93.6 ps   -32.0 ns   -6.9 ps    none     none  10,906 um2   second_full_run.rst
-R3    1191fac    detailed route  +0.05 ps   0          +15.0 ps   0        0     12,576 um2   second_full_run.rst
+R3    1191fac    sign-off        -11.2 ps   -25.7 ps   met        0        0     12,576 um2   second_full_run.rst
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 
 The bench figures come from ``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants`` and
@@ -33,4 +33,5 @@ the message model and 2,808,494 in 140 s for the pipeline model, on a loaded mac
 
 R2's setup and hold figures are those of its placement (it was stopped in the clock tree's repair), and its
 cell area is the synthesized area. R3's are the flow's own after the repair at global routing, where the
-hold WNS is the repair's 15 ps margin on estimates.
+hold WNS is the repair's 15 ps margin on estimates, up to detailed routing; its row gives sign-off's setup
+on extracted parasitics, where hold passes in every mode and corner.

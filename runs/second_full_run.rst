@@ -141,3 +141,33 @@ Detailed routing took 113 minutes at eight threads (peak 33.5 GB) and converged 
     [INFO DRT-0199]   Number of violations = 4.
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0267] cpu time = 12:28:28, elapsed time = 01:41:24, memory = 30077.99 (MB), peak = 33526.37 (MB)
+
+Sign-off of R3
+--------------
+
+``signoff run signoff/ccl.toml -j 12`` on R3's final database (started at the end of the flow, in a
+worktree of befbf00 whose files match 1191fac's RTL and 0827ac1's flow) gave, as far as it had run at the
+landing::
+
+    PASS  lvs          7 of 7 items passed, 714 s
+    FAIL  electrical   19 of 20 items passed, 1033 s
+            fail pending/*: nothing fails under the pending row ccl:electrical: remove the row
+    OPEN  slack        61 of 63 items passed, 1046 s
+            fail setup/func/SS: -0.011215 ns (at least 0), u_front.u_pe_row.stage_1[3]$_DFF_P_/QN to u_front.u_pe_row.u_pairs.pair_from[120]$_DFF_P_/D; 8 of 22628 endpoints miss, by 0.02571 ns in all
+            fail setup/bist/SS: -0.011215 ns (at least 0), ...
+    PASS  ir           2 of 2 items passed, 1401 s
+    FAIL  clocks       24 of 25 items passed, 1766 s
+            fail pending/*: nothing fails under the pending row ccl:clocks: remove the row
+    PASS  drc          3 of 3 items passed, 2080 s
+    PASS  routing      5 of 5 items passed, 2144 s
+
+Every other check that had ended passed: rebuilt, size, placement, structure, design, grid, coverage,
+crossings, equivalence, bench, macros, power, parasitics, corners, gate simulation, SDC, constrained,
+exceptions and mutants. The antenna check has no rules in the kit. The IR drop is 1.71% on VDD and 1.70%
+on VSS at 136 mW. The electrical and clock misses of R1 are closed by the SRAM clock buffers, the scan port
+buffers and the centred chain heads, so their pending rows were removed. Hold passes in every mode and
+corner without the ECO stage.
+
+The remaining miss is setup in stage 2, from stage 1's window flops through the label copy and the packing
+of the segment pairs. It is 1% of the period on 8 endpoints, which an ECO resize on the routed database or
+moving the last level of the packing into stage 3 can take back.
