@@ -146,8 +146,9 @@ Sign-off of R3
 --------------
 
 ``signoff run signoff/ccl.toml -j 12`` on R3's final database (started at the end of the flow, in a
-worktree of befbf00 whose files match 1191fac's RTL and 0827ac1's flow) gave, as far as it had run at the
-landing::
+worktree of befbf00 whose files match 1191fac's RTL and 0827ac1's flow) took 54 minutes and ended with
+``SIGNOFF FAIL ccl (not signed off): 25 passed; failed: clocks, electrical; open: slack, record``
+(``runs/excerpts/r3_signoff.txt``)::
 
     PASS  lvs          7 of 7 items passed, 714 s
     FAIL  electrical   19 of 20 items passed, 1033 s
@@ -161,7 +162,8 @@ landing::
     PASS  drc          3 of 3 items passed, 2080 s
     PASS  routing      5 of 5 items passed, 2144 s
 
-Every other check that had ended passed: rebuilt, size, placement, structure, design, grid, coverage,
+The rtl check (the RTL against the netlist, with scan held off) passed in 53 minutes. Every other check
+passed: rebuilt, size, placement, structure, design, grid, coverage,
 crossings, equivalence, bench, macros, power, parasitics, corners, gate simulation, SDC, constrained,
 exceptions and mutants. The antenna check has no rules in the kit. The IR drop is 1.71% on VDD and 1.70%
 on VSS at 136 mW. The electrical and clock misses of R1 are closed by the SRAM clock buffers, the scan port

@@ -18,8 +18,7 @@ chains of at most 700 (merge pairs now come from the previous line at stage 2, `
 shrank the outline to 54% of the reworked block, scanned the reset synchronizers behind scan multiplexers,
 gave every scan port and every SRAM clock pin a buffer of its own, and added a hold ECO stage. Run R3 builds
 commit 1191fac (RTL) with the flow of 0827ac1; it is routed with no violation, and `signoff run` on it
-passes every check but setup (-11.2 ps at the slow corner, 8 endpoints), as far as the run had gone at this
-landing (below). The
+passes every check but setup (-11.2 ps at the slow corner, 8 endpoints) and the record (below). The
 figures below name the run and the commit they come from: R1 is the layout of the trial RTL (b748919), R3 the
 reworked RTL (1191fac), and "bench" the `signoff run --only lock,design,bench,coverage,mutants` of aa146cd.
 
@@ -52,7 +51,7 @@ placement or global-route estimates and are marked so. Both SRAM macros have typ
 | static IR drop | 3% per rail, 6 mW per table macro, 2 mW per line macro | VDD 1.71%, VSS 1.70% at 136 mW (workload, typical corner) | R3 | 1191fac | met |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.52% lines, 99.00% branches; 27 of 30 and 19 of 20 | bench | aa146cd | met |
 | four-state reset | no unknown control output after reset | passes on the synthesized netlist of e376270; failed on that of 1191fac (resolve's in-flight count, fixed by its reset) | own run | e376270 | met |
-| sign-off | SIGNOFF PASS in every mode | R3: every check passed but slack (setup -11.2 ps); clocks and electrical fail only on their pending rows, now removed; the run's last checks (rtl, levels, goals, faults, record) had not ended at this landing | R3 | 1191fac | open |
+| sign-off | SIGNOFF PASS in every mode | R3: SIGNOFF FAIL with 25 checks passed; open: slack (setup -11.2 ps) and record; clocks and electrical failed only on their pending rows, now removed (`runs/excerpts/r3_signoff.txt`) | R3 | 1191fac | open |
 | protocol model | no error, each model under 5 minutes | no error; 200 s and 140 s on a loaded machine | `make model` | 68e2bce | met |
 | CI | about 20 minutes, every step passing | 39 minutes beside a detailed route (global placement 21 of them); 7 steps passed and the four-state run failed, since fixed | rehearsal | eeb7081 | open |
 
