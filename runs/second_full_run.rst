@@ -173,3 +173,8 @@ corner without the ECO stage.
 The remaining miss is setup in stage 2, from stage 1's window flops through the label copy and the packing
 of the segment pairs. It is 1% of the period on 8 endpoints, which an ECO resize on the routed database or
 moving the last level of the packing into stage 3 can take back.
+
+The project's own checks on R3's final database (``make own-checks``): the floorplan and scan check passes
+every item (52.9% utilization, 12.2% SLVT, 16 chains of at most 690); the SRAM slack script on sign-off's
+slow-corner parasitics fails two path groups, table bank 7 read at 22.3 ps and bank 0 read at 26.6 ps
+against 30; the four-state run fails on the netlist of 1191fac as described above (fixed in e376270).
