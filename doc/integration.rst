@@ -320,8 +320,8 @@ routed and signed off.
 * Run R3 is routed and signed off except for setup, which misses by 11.2 ps at the slow corner in func and
   bist on 8 paths into the segment pair lanes. Hold, the clock checks (port registers), the electrical
   checks, routing, the DRC deck, LVS and IR drop (VDD 1.71%, VSS 1.70% at 136 mW) pass on it.
-* Two table bank reads into the union engine keep only 2.0 and 16.1 ps of the 30 ps SRAM margin on R3's
-  estimates after the tree.
+* Two table bank reads into the union engine keep only 22.3 and 26.6 ps of the 30 ps SRAM margin on R3's
+  extracted parasitics (typical-only SRAM views).
 * The hold ECO stage (``make eco``) is written but its detailed route has not been seen to finish; R3
   needs no hold repair.
 * The sustained throughput of 0.9203 words per cycle meets the acceptance bar of 0.9 but not the 0.931 that
