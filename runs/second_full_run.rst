@@ -177,4 +177,8 @@ moving the last level of the packing into stage 3 can take back.
 The project's own checks on R3's final database (``make own-checks``): the floorplan and scan check passes
 every item (52.9% utilization, 12.2% SLVT, 16 chains of at most 690); the SRAM slack script on sign-off's
 slow-corner parasitics fails two path groups, table bank 7 read at 22.3 ps and bank 0 read at 26.6 ps
-against 30; the four-state run fails on the netlist of 1191fac as described above (fixed in e376270).
+against 30; the shift simulation passes on all 16 chains of the routed netlist, both resets included; the
+four-state run fails on the netlist of 1191fac as described above (fixed in e376270)::
+
+    SCAN_SHIFT PASS: every chain shifts with its listed length and inversion, and each reset sets its synchronizer flops at their listed positions (485 s)
+    own checks failed: xprop-netlist sram-slack

@@ -37,7 +37,7 @@ placement or global-route estimates and are marked so. Both SRAM macros have typ
 | port buffers | a buffer at each switching port | passes (32 scan ports buffered by the stitch) | R3 | 1191fac | met |
 | port registers | within 5% of the period of the mean clock arrival | clocks check passes in every mode and corner, extracted; R1 had 195 ps | R3 | 1191fac | met |
 | ring clock | 200 MHz, asynchronous | setup met; crossings pass | R3 | 1191fac | met |
-| scan shift | 100 MHz | shift simulation passes on all 16 chains of the placed netlist, resets included; R1 setup +6,577 ps | R3, R1 | 1191fac, b748919 | met |
+| scan shift | 100 MHz | shift mode timing met, extracted; shift simulation passes on all 16 chains of the routed netlist, resets included | R3 | 1191fac | met |
 | scan chains | 16 chains of at most 700 flops, `ring_clk` apart | 15 chains of 689 to 690 on `clk`, one of 189 on `ring_clk` (10,525 flops) | R3 | 1191fac | met |
 | full scan | every flop, collars included | every flop; the four reset synchronizer flops behind scan multiplexers | R3 | 1191fac | met |
 | sustained throughput | 0.9 words per cycle | 0.9203 (`FIGURE words_per_cycle`) | bench | aa146cd | met |
