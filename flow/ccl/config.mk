@@ -34,6 +34,16 @@ export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 
+# Slew and capacitance are repaired to these margins, in percent of the
+# kit's 320 ps limit. On run R4 the flow's global-route estimates put the worst
+# sink of a placement buffer's 122-sink net at 282 ps and of an INVx1 net at
+# 279 ps, both under the limit, and sign-off's extraction of the routed block
+# put them at 354 and 381 ps at the slow corner: on long nets with many pins
+# the extracted slew was up to 1.37 times the estimate. At 30% repair aims at
+# 224 ps on the estimates, which is 307 ps at that ratio.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
 # signal layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = $(CCL_TOP_ROUTING_LAYER)
