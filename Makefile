@@ -40,21 +40,24 @@ include tests/mutants/mutants.mk
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
-# sign-off, then the project's own checks of what the command does not measure
-signoff: final
+# sign-off of the ECO stage's database, then the project's own checks of what
+# the command does not measure
+signoff: eco
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS); \
 	status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # Every check runs, and the target fails if any of them fails or cannot run.
-FINAL_ODB := build/ccl/6_final.odb
+FINAL_ODB := build/ccl/eco/6_final.odb
+FINAL_GDS := build/ccl/eco/6_final.gds
 SRAM_SPEF ?= build/signoff/ccl/parasitics/SS.spef
 
 own-checks:
 	@status=0; failed=""; \
 	for check in xprop-netlist floorplan-final sram-slack scan-shift; do \
-	  $(MAKE) --no-print-directory $$check NETLIST=build/ccl/1_2_yosys.v || { status=1; failed="$$failed $$check"; }; \
+	  $(MAKE) --no-print-directory $$check NETLIST=build/ccl/1_2_yosys.v SCAN_ODB=$(FINAL_ODB) \
+	    SCAN_CHAINS=build/ccl/scan_chains.txt || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	echo "own checks failed:$${failed:- none}"; \
 	exit $$status
@@ -78,7 +81,7 @@ HANDOFF := build/handoff
 HANDOFF_SPEF ?= build/signoff/ccl/parasitics
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-handoff: final
+handoff: eco
 	@test -r $(HANDOFF_SPEF)/SS.spef || { echo "handoff: no parasitics in $(HANDOFF_SPEF), run signoff first"; exit 1; }
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-check handoff-check-bad
@@ -102,7 +105,7 @@ handoff-views:
 	for corner in SS TT FF; do \
 	  cp $(HANDOFF_SPEF)/$$corner.spef $(HANDOFF)/ccl_$$corner.spef || status=1; \
 	done; \
-	cp build/ccl/6_final.gds $(HANDOFF)/ccl.gds || status=1; \
+	cp $(FINAL_GDS) $(HANDOFF)/ccl.gds || status=1; \
 	cp build/ccl/scan_chains.txt $(HANDOFF)/ccl_scan_chains.txt || status=1; \
 	ls -l $(HANDOFF); \
 	exit $$status

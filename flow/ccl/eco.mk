@@ -6,14 +6,19 @@ CCL_ECO_GDS = $(CCL_ECO)/6_final.gds
 CCL_ECO_MODES = func shift bist
 CCL_ECO_INPUTS = $(CCL_COMMON) flow/ccl/eco.mk flow/ccl/eco.tcl flow/ccl/eco_route.tcl flow/ccl/eco_finish.tcl \
 	flow/lib/def_wires.py flow/ccl/route.mk flow/ccl/global_route.tcl flow/ccl/sram_margin.sdc flow/lib/corner_views.tcl \
-	flow/lib/wire_rc.tcl $(foreach mode,$(CCL_ECO_MODES),constraints/ccl_$(mode).sdc) constraints/ccl.sdc
+	flow/lib/wire_rc.tcl flow/lib/vt_swap.tcl $(foreach mode,$(CCL_ECO_MODES),constraints/ccl_$(mode).sdc) constraints/ccl.sdc
 
 # Setup is repaired to this margin in ps at the slow corner, and hold at both
 # corners. Every unchanged net is timed on sign-off's own extraction, so only
 # the rerouted nets, on global-route estimates until sign-off extracts them,
 # can differ from sign-off.
+# On R4 this session read 5.9 ps of hold at the fast corner where sign-off
+# read 1.0 ps, so hold is repaired to 5 ps.
 CCL_ECO_SETUP_MARGIN ?= 5
 CCL_ECO_HOLD_MARGIN ?= 5
+
+# Threshold-voltage swaps at most, the first step of setup repair.
+CCL_ECO_VT_SWAPS ?= 200
 
 # Router passes in each window. On R4 the largest window stayed at 25
 # violations from its fourth pass on, where the wires of nets that the window
@@ -22,11 +27,14 @@ CCL_ECO_HOLD_MARGIN ?= 5
 CCL_ECO_ROUTE_ITERATIONS ?= 5
 
 # Slew and capacitance are repaired to this margin in percent of their limits.
-CCL_ECO_SLEW_MARGIN ?= 15
+# On E3 a net that the stage made read under 272 ps (the 15% margin) on its
+# estimates and 320 ps (SS) and 340 ps (FF) once extracted, 1.25 times as much;
+# the flow's own margin is 30% (config.mk).
+CCL_ECO_SLEW_MARGIN ?= 30
 
 CCL_ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/ccl/eco.tcl RUN_LOG_NAME_STEM=6_eco LOG_DIR=$(CCL_ECO_OUT)/logs \
 	CCL_ECO_ODB=$(CCL_OUT)/6_final.odb CCL_ECO_SPEF=$(CCL_ECO_OUT)/parasitics CCL_ECO_OUT=$(CCL_ECO_OUT) \
-	CCL_ECO_SETUP_MARGIN=$(CCL_ECO_SETUP_MARGIN) CCL_ECO_HOLD_MARGIN=$(CCL_ECO_HOLD_MARGIN) CCL_ECO_SLEW_MARGIN=$(CCL_ECO_SLEW_MARGIN) CCL_ECO_MODES="$(CCL_ECO_MODES)"
+	CCL_ECO_SETUP_MARGIN=$(CCL_ECO_SETUP_MARGIN) CCL_ECO_HOLD_MARGIN=$(CCL_ECO_HOLD_MARGIN) CCL_ECO_SLEW_MARGIN=$(CCL_ECO_SLEW_MARGIN) CCL_ECO_VT_SWAPS=$(CCL_ECO_VT_SWAPS) CCL_ECO_MODES="$(CCL_ECO_MODES)"
 CCL_ECO_ROUTE_RUN = run RUN_SCRIPT=$(CURDIR)/flow/ccl/eco_route.tcl LOG_DIR=$(CCL_ECO_OUT)/logs CCL_ECO_OUT=$(CCL_ECO_OUT) \
 	CCL_ECO_ROUTE_ITERATIONS=$(CCL_ECO_ROUTE_ITERATIONS)
 CCL_ECO_FINISH_RUN = run RUN_SCRIPT=$(CURDIR)/flow/ccl/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish \

@@ -35,6 +35,7 @@ foreach mode $::env(CCL_ECO_MODES) {
 # Wire estimates for the new nets. They are set once every scene exists, since
 # the estimator keeps one value per scene and stops on a scene defined later.
 source $::env(CCL_ROOT)/flow/lib/wire_rc.tcl
+source $::env(CCL_ROOT)/flow/lib/vt_swap.tcl
 
 proc ccl_eco_slack {stage} {
   foreach scene [get_scenes *] {
@@ -87,7 +88,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Setup is repaired first by Vt swaps and sizing alone, which add no cell, and
+# Setup is repaired first by Vt swaps, then by sizing, which add no cell, and
 # only what remains below the margin gets buffers. Hold follows in every scene
 # and may not take setup below the margin.
 set setup_margin $::env(CCL_ECO_SETUP_MARGIN)
@@ -97,8 +98,26 @@ global_route -start_incremental
 # the 320 ps slew limit after extraction on nets that the flow's estimates
 # had passed, so the rerouted nets, which keep estimates until sign-off
 # extracts them again, are repaired with a margin.
-repair_design -slew_margin $::env(CCL_ECO_SLEW_MARGIN) -cap_margin $::env(CCL_ECO_SLEW_MARGIN) -verbose
-ccl_eco_slack electrical
+# The margin would also take every net between 70% and 100% of a limit, which
+# sign-off passes, so repair runs only when the extracted wires break a limit.
+set electrical $block_out/eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $electrical
+set input [open $electrical]
+set violations [regexp -all -line {VIOLATED} [read $input]]
+close $input
+puts "eco: $violations slew and capacitance violations on the extracted wires ($electrical)"
+if {$violations > 0} {
+  repair_design -slew_margin $::env(CCL_ECO_SLEW_MARGIN) -cap_margin $::env(CCL_ECO_SLEW_MARGIN) -verbose
+  ccl_eco_slack electrical
+}
+# A Vt swap keeps the cell's outline and pins, so its wires stay and nothing
+# is routed again; sizing and buffers follow only where swaps fall short.
+if {[ccl_eco_setup_wns] < $setup_margin} {
+  set swaps [ccl_vt_swap_repair [get_scenes *_slow] [get_scenes *_fast] $setup_margin \
+    $::env(CCL_ECO_HOLD_MARGIN) $::env(CCL_ECO_VT_SWAPS)]
+  puts "eco: $swaps threshold-voltage swaps"
+  ccl_eco_slack swapped
+}
 if {[ccl_eco_setup_wns] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -skip_last_gasp -verbose
   ccl_eco_slack sized
@@ -111,32 +130,8 @@ repair_timing -hold -hold_margin $::env(CCL_ECO_HOLD_MARGIN) -setup_margin $setu
 ccl_eco_slack repaired
 
 # Changed cells: new ones and those whose new master has another outline or
-# other pin shapes. A Vt swap keeps both, so its cell stays in place and its
+# other pin shapes (ccl_same_layout, vt_swap.tcl). A Vt swap keeps both, so its cell stays in place and its
 # wires stay valid.
-proc ccl_pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {[$layer getType] in {ROUTING CUT}} {
-      lappend shapes [list {} [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return [lsort $shapes]
-}
-
-proc ccl_same_layout {old new} {
-  expr {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]
-    && [ccl_pin_shapes $old] eq [ccl_pin_shapes $new]}
-}
-
 set changed {}
 set added 0
 set swapped 0
@@ -229,6 +224,16 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed_nets nets changed, $count nets to reroute"
+
+# changed cells and nets, for the check of the routed windows (eco_finish.tcl)
+set output [open $block_out/eco_changes.txt w]
+foreach inst $changed {
+  puts $output "inst [$inst getName]"
+}
+dict for {name unused} $rerouted {
+  puts $output "net $name"
+}
+close $output
 global_route -end_incremental
 ccl_eco_slack placed
 
