@@ -109,14 +109,14 @@ content of its inputs or its thread count changes.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` installs what it needs and calls it): the flow through global placement and scan stitching with its checks, `signoff run --early` on that database, and beside the flow the model tests, the bench, coverage and mutants, and the four-state reset run of the synthesized netlist |
-| `make signoff` | the whole flow to GDS, `signoff run signoff/ccl.toml`, then the project's own checks (`make own-checks`: four-state run, floorplan and scan check, SRAM slack, scan shift); `SIGNOFF_FLAGS="--record"` writes `runs/signoff.csv` |
+| `make signoff` | the whole flow to GDS, the ECO stage on its extracted parasitics (`make eco`), `signoff run signoff/ccl.toml` on the ECO stage's layout, then the project's own checks (`make own-checks`: four-state run, floorplan and scan check, SRAM slack, scan shift); `SIGNOFF_FLAGS="--record"` writes `runs/signoff.csv` |
 | `make handoff` | after `make signoff`: the hand-off views in `build/handoff` (below), then `handoff-check` and `handoff-check-bad` |
 | `make synth floorplan place cts grt route final` | the flow, one saved database per stage under `build/ccl`, at four threads (`CCL_THREADS`) and eight for detailed routing (`CCL_ROUTE_THREADS`) |
 | `make bench` | `signoff run signoff/ccl.toml --only lock,design,bench` |
 | `make model-test`, `make model` | the reference model against a plain flood fill (pytest); both Murphi models (outside CI, about 6 minutes) |
 | `make cases` | regenerates `tests/cases` from `tests/cases/generate.py` |
 | `make mutant-proofs mutant-controls` | SymbiYosys proofs that surviving mutants change nothing at the ports, and controls that must fail (`make mutant-proofs-open` runs the proof still undecided, see `runs/bench.rst`) |
-| `make eco` | the ECO stage on the final database into `build/ccl/eco` (setup, then hold repair, and a route of the changed nets in windows); not part of `make signoff`, see Open |
+| `make eco` | the ECO stage on the flow's final database into `build/ccl/eco`, on sign-off's extraction of it: slew repair where a limit is broken, setup repair by Vt swaps in place, then sizing and buffers, hold repair, and a route of the changed nets in windows; part of `make signoff` |
 | `make check-floorplan check-place report-timing` | the flow's own checks on a database (`CHECK_ODB=`) |
 | `make xprop-netlist scan-shift sram-slack` | four-state reset run of a netlist (`NETLIST=`), shift simulation through every chain of the final database, SRAM path slack on sign-off's slow-corner SPEF |
 | `make views` | renews the committed chain list `views/scan_chains.txt` from the placement |
