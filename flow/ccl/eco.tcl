@@ -130,7 +130,7 @@ repair_timing -hold -hold_margin $::env(CCL_ECO_HOLD_MARGIN) -setup_margin $setu
 ccl_eco_slack repaired
 
 # Changed cells: new ones and those whose new master has another outline or
-# other pin shapes (ccl_same_layout, vt_swap.tcl). A Vt swap keeps both, so its cell stays in place and its
+# other pin shapes. A Vt swap keeps both, so its cell stays in place and its
 # wires stay valid.
 set changed {}
 set added 0

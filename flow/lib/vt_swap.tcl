@@ -1,17 +1,9 @@
-# Setup repair by threshold-voltage swaps alone, for the ECO stage.
-#
-# A swap replaces a combinational cell by its faster flavour (RVT to LVT, LVT
-# to SLVT) only where the two masters have the same outline, pins and
-# obstructions, so the cell keeps its place and its wires. On run R4,
-# repair_timing with -sequence vt_swap alone ended the session with a
-# segmentation fault, so the stage makes its own swaps.
-#
-# Each round takes the worst setup path over the given scenes, and swaps the
-# slowest stage on it that has a faster flavour and was not tried before. A swap
-# that takes hold in the hold scenes below the hold margin, or that leaves the
-# path's endpoint no better, is taken back.
+# repair_timing -sequence vt_swap alone crashed on R4's routed database
+# (segmentation fault), so the ECO stage swaps threshold voltages itself. Only
+# masters with the same outline, pins and obstructions are swapped, so a cell
+# keeps its place and its wires.
 
-# pin shapes and obstructions of a master, to compare two masters' layouts
+# pin shapes and obstructions
 proc ccl_pin_shapes {master} {
   set shapes {}
   foreach mterm [$master getMTerms] {
@@ -36,7 +28,7 @@ proc ccl_same_layout {old new} {
     && [ccl_pin_shapes $old] eq [ccl_pin_shapes $new]}
 }
 
-# the next faster flavour of a master with the same layout, or ""
+# next faster flavour with the same layout
 proc ccl_vt_faster {master} {
   set name [$master getName]
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
@@ -51,7 +43,7 @@ proc ccl_vt_faster {master} {
   return ""
 }
 
-# worst slack in ps over scenes, for max (setup) or min (hold)
+# worst slack over scenes, in ps
 proc ccl_vt_worst {scenes side} {
   set worst ""
   foreach scene $scenes {
@@ -63,7 +55,7 @@ proc ccl_vt_worst {scenes side} {
   return $worst
 }
 
-# slack in ps of the worst path into one pin over the setup scenes
+# endpoint slack, in ps
 proc ccl_vt_endpoint_slack {pin scenes} {
   set ends [find_timing_paths -path_delay max -to $pin -scenes $scenes -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
@@ -72,8 +64,9 @@ proc ccl_vt_endpoint_slack {pin scenes} {
   return [get_property [lindex $ends 0] slack]
 }
 
-# Swaps until every setup scene keeps the margin, no candidate is left on the
-# worst path, or the limit of swaps is reached. Returns the number of swaps.
+# Each round swaps the slowest untried stage of the worst setup path. A swap
+# that leaves the endpoint no better, or takes hold below its margin, is taken
+# back.
 proc ccl_vt_swap_repair {setup_scenes hold_scenes setup_margin hold_margin limit} {
   set block [ord::get_db_block]
   set tried {}
@@ -89,7 +82,7 @@ proc ccl_vt_swap_repair {setup_scenes hold_scenes setup_margin hold_margin limit
     set endpoint [get_property $end endpoint]
     set before [get_property $end slack]
 
-    # stages on the path, slowest first
+    # candidate stages
     set stages {}
     set previous ""
     foreach point [get_property $end points] {
