@@ -180,4 +180,175 @@ module background_miter
       assert (write_relation);
   end
 
+`ifndef PINS_ONLY
+`ifndef PORTS_ONLY
+  // The pass bits rest on the order of March C-, which no engine found unaided. The assertions below
+  // state that order as invariants of the miter, so they are proved with the ports and let induction close.
+  localparam logic [2:0] MARCH = 3'd3;
+  localparam logic [2:0] DRAIN = 3'd4;
+  localparam logic [2:0] RELEASE = 3'd5;
+
+  logic [2:0] state;
+  logic line_busy;
+  logic [2:0] element;
+  logic phase;
+  logic [5:0] address;
+  bist_op_t design_collar;
+  bist_op_t mutant_collar;
+
+  assign state = u_design.state;
+  assign line_busy = u_design.u_line_march.busy;
+  assign element = u_design.u_line_march.element;
+  assign phase = u_design.u_line_march.phase;
+  assign address = u_design.u_line_march.addr;
+  assign design_collar = u_design_ram.collar;
+  assign mutant_collar = u_mutant_ram.collar;
+
+  // march position
+  logic [6:0] early_step;
+  logic marching;
+  logic first_element;
+  logic words_landed;
+  logic cleared;
+  logic fail_staged;
+
+  assign early_step = {address, phase};
+  assign marching = state == MARCH || state == DRAIN;
+  assign first_element = line_busy && element == 3'd0;
+  assign words_landed = marching && !first_element && !(line_busy && element == 3'd1 && early_step < 7'd3);
+  assign cleared = (marching || state == RELEASE) && !(first_element && address < 6'd3);
+  assign fail_staged = cleared && !(first_element && address < 6'd4);
+
+  // enabled operation of one stage
+  function automatic logic issues(bist_op_t op, logic write, logic [5:0] word);
+    return op.enable && op.ce && op.we == write && op.addr == {2'b00, word};
+  endfunction
+
+  // words landed in element 0 and early in element 1
+  logic [LINE_WORDS-1:0] landed_first;
+  logic [LINE_WORDS-1:0] landed_second;
+
+  always_comb
+    for (int word = 0; word < LINE_WORDS; word++) begin
+      landed_first[word] = inverted[word] || !(7'(word) + 7'd3 < {1'b0, address});
+      landed_second[word] = inverted[word] || !(7'(word) < 7'd61 + early_step);
+    end
+
+  always_comb begin
+    // copies agree apart from the data bit
+    assert (u_design.state == u_mutant.state);
+    assert (u_design.u_request_sync.first_stage == u_mutant.u_request_sync.first_stage);
+    assert (u_design.u_request_sync.second_stage == u_mutant.u_request_sync.second_stage);
+    assert (u_design.hold_time == u_mutant.hold_time);
+    assert (u_design.idle_time == u_mutant.idle_time);
+    assert (u_design.drain_time == u_mutant.drain_time);
+    assert (u_design.sweep_started == u_mutant.sweep_started);
+    assert (u_design.u_table_march.busy == u_mutant.u_table_march.busy);
+    assert (u_design.u_table_march.element == u_mutant.u_table_march.element);
+    assert (u_design.u_table_march.phase == u_mutant.u_table_march.phase);
+    assert (u_design.u_table_march.addr == u_mutant.u_table_march.addr);
+    assert (u_design.u_line_march.busy == u_mutant.u_line_march.busy);
+    assert (u_design.u_line_march.element == u_mutant.u_line_march.element);
+    assert (u_design.u_line_march.phase == u_mutant.u_line_march.phase);
+    assert (u_design.u_line_march.addr == u_mutant.u_line_march.addr);
+    assert (design_ports.line_op.enable == mutant_ports.line_op.enable);
+    assert (design_ports.line_op.ce == mutant_ports.line_op.ce);
+    assert (design_ports.line_op.we == mutant_ports.line_op.we);
+    assert (design_ports.line_op.addr == mutant_ports.line_op.addr);
+    assert (design_ports.line_op.check == mutant_ports.line_op.check);
+    assert (design_ports.line_op.clear == mutant_ports.line_op.clear);
+    assert (design_line_fail_stage[NUM_LINE_RAMS-1:1] == mutant_line_fail_stage[NUM_LINE_RAMS-1:1]);
+    assert (design_op_stage.enable == mutant_op_stage.enable);
+    assert (design_op_stage.ce == mutant_op_stage.ce);
+    assert (design_op_stage.we == mutant_op_stage.we);
+    assert (design_op_stage.addr == mutant_op_stage.addr);
+    assert (design_op_stage.check == mutant_op_stage.check);
+    assert (design_op_stage.clear == mutant_op_stage.clear);
+    assert (u_design_ram.collar_enable == u_mutant_ram.collar_enable);
+    assert (u_design_ram.u_collar_gate.u_cell.open == u_mutant_ram.u_collar_gate.u_cell.open);
+    assert (design_collar.enable == mutant_collar.enable);
+    assert (design_collar.ce == mutant_collar.ce);
+    assert (design_collar.we == mutant_collar.we);
+    assert (design_collar.addr == mutant_collar.addr);
+    assert (design_collar.check == mutant_collar.check);
+    assert (design_collar.clear == mutant_collar.clear);
+    assert (u_design_ram.checking == u_mutant_ram.checking);
+
+    // an enabled collar loaded at the last edge
+    if (u_design_ram.collar_enable)
+      assert (u_design_ram.u_collar_gate.u_cell.open && design_collar.enable);
+
+    // data bit inverted once enabled
+    if (design_ports.line_op.enable)
+      assert (mutant_ports.line_op.data != design_ports.line_op.data);
+    if (design_op_stage.enable)
+      assert (mutant_op_stage.data != design_op_stage.data);
+    if (u_design_ram.collar_enable)
+      assert (mutant_collar.data != design_collar.data);
+
+    // collar enabled through the march
+    if (line_busy)
+      assert (state == MARCH && element <= 3'd5);
+    if (first_element || element == 3'd5)
+      assert (!phase);
+    if (marching && !(first_element && address < 6'd2))
+      assert (design_ports.line_op.enable && design_op_stage.enable && u_design_ram.collar_enable);
+
+    // clear one stage ahead of the first write
+    if (first_element && address == 6'd0)
+      assert (design_ports.line_op.enable && design_ports.line_op.clear && !design_ports.line_op.ce);
+    if (first_element && address == 6'd1)
+      assert (design_op_stage.enable && design_op_stage.clear && !design_op_stage.ce);
+    if (first_element && address == 6'd2)
+      assert (u_design_ram.collar_enable && design_collar.clear && !design_collar.ce);
+    if (first_element && address >= 6'd3)
+      assert (!u_design_ram.checking);
+
+    // element 0 writes three stages ahead
+    if (first_element && address >= 6'd1)
+      assert (issues(design_ports.line_op, 1'b1, address - 6'd1));
+    if (first_element && address >= 6'd2)
+      assert (issues(design_op_stage, 1'b1, address - 6'd2));
+    if (first_element && address >= 6'd3)
+      assert (issues(design_collar, 1'b1, address - 6'd3));
+    if (first_element)
+      assert (&landed_first);
+
+    // last writes of element 0
+    if (line_busy && element == 3'd1 && early_step == 7'd0)
+      assert (issues(design_ports.line_op, 1'b1, 6'd63));
+    if (line_busy && element == 3'd1 && early_step < 7'd2)
+      assert (issues(design_op_stage, 1'b1, 6'(early_step + 7'd62)));
+    if (line_busy && element == 3'd1 && early_step < 7'd3)
+      assert (issues(design_collar, 1'b1, 6'(early_step + 7'd61)) && &landed_second);
+
+    // every word inverted before the first read
+    if (words_landed)
+      assert (&inverted);
+    if (cleared && design_collar.ce && !design_collar.we)
+      assert (words_landed);
+
+    // no read left after the march
+    if (state == DRAIN)
+      assert (!design_ports.line_op.ce);
+    if (state == DRAIN && u_design.drain_time >= 2'd1)
+      assert (!design_op_stage.ce);
+    if (state == DRAIN && u_design.drain_time >= 2'd2)
+      assert (!design_collar.ce);
+    if (state == DRAIN && u_design.drain_time == 2'd3)
+      assert (!u_design_ram.checking);
+    if (state == RELEASE)
+      assert (!design_ports.line_op.ce && !design_op_stage.ce && !design_collar.ce && !u_design_ram.checking);
+
+    // fail bits alike once the clear has passed
+    if (cleared && u_design_ram.checking)
+      assert (read_inverted && u_mutant_ram.expected != u_design_ram.expected);
+    if (cleared)
+      assert (design_line_fail[0] == mutant_line_fail[0]);
+    if (fail_staged)
+      assert (design_line_fail_stage[0] == mutant_line_fail_stage[0]);
+  end
+`endif
+`endif
+
 endmodule

@@ -1,7 +1,7 @@
 # proofs that surviving mutants change nothing at the ports, and their controls
-MUTANT_PROOFS := ingress_start_pending collar_gate_line collar_gate_table bist_line_pins
-# a proof that has not closed yet; its target fails until it does
-MUTANT_PROOFS_OPEN := bist_line_background
+MUTANT_PROOFS := ingress_start_pending collar_gate_line collar_gate_table bist_line_pins bist_line_background
+# proofs that have not closed yet; their target fails until they do
+MUTANT_PROOFS_OPEN :=
 MUTANT_PROOF_BUILD ?= build/proofs
 
 .PHONY: mutant-proofs mutant-proofs-open mutant-controls

@@ -54,7 +54,8 @@ for kind in ("line", "table"):
     }
 
 # the mutant inverts the March C- data of the line memory. the proof reaches the macro pins and the
-# controller's outputs, not the front end that reads the line memory later
+# controller's outputs, not the front end that reads the line memory later. the miter's own invariants
+# state the march order, so k-induction closes where PDR alone ran undecided for an hour
 PROOFS["bist_line_background"] = {
     "top": "background_miter",
     "miter": "background_miter.sv",
@@ -66,15 +67,15 @@ PROOFS["bist_line_background"] = {
                "    line_op.data <= ~line_data;\n"),
     "control": ("functional line write data inverted", "ccl_line_ram.sv",
                 "{64{collar.data}} : wdata;", "{64{collar.data}} : ~wdata;"),
-    "engine": "abc pdr",
+    "engine": "smtbmc yices",
     "depth": 4,
     "control_depth": 12,
     "multiclock": True,
     "zero_start": True,
 }
 
-# the same miter without the pass bits and the fail flag, which need the march's order of addresses
-PROOFS["bist_line_pins"] = dict(PROOFS["bist_line_background"], defines=["PINS_ONLY"])
+# the same miter without the pass bits, the fail flag and the invariants, left to PDR as a check apart
+PROOFS["bist_line_pins"] = dict(PROOFS["bist_line_background"], defines=["PINS_ONLY"], engine="abc pdr")
 
 
 def prepare(name, proof, control, folder):
