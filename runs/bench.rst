@@ -229,11 +229,11 @@ Survivor                    What was run                                  Outcom
                                                                           are equivalent at the ports by
                                                                           the reason below
 ``rtl/ccl_ingress.sv:215``  ``ingress_start_pending``, k-induction        proved equivalent in 6 s
-``rtl/ccl_clock_gate.sv:8`` ``collar_gate_line`` and ``collar_gate_table``, proved equivalent in 3 s and 2 s
-                            PDR
-``rtl/ccl_bist.sv:196``     ``bist_line_background`` and                  open, undecided after 3,600 s, and
-                            ``bist_line_pins``, PDR                       the part without the pass bits
-                                                                          proved in 169 s
+``rtl/ccl_clock_gate.sv:8`` ``collar_gate_line`` and                      proved equivalent in 3 s and 2 s
+                            ``collar_gate_table``, PDR
+``rtl/ccl_bist.sv:196``     ``bist_line_background``, k-induction with    proved equivalent in 2 s, and the
+                            the march order as invariants, and            part without the pass bits in
+                            ``bist_line_pins``, PDR                       99 s
 =========================== ============================================= ===================================
 
 Key compare of the PE
@@ -327,18 +327,73 @@ stage and one line memory collar. The design's macro is cut as above. The mutant
 data, inverted for every word whose last write was inverted, which a 64-bit register of the miter tracks. The
 miter requires equal controller outputs apart from the line operation's data bit, equal macro pins apart from
 the write data, and write data that is equal, or inverted while the collar drives the macro. ABC's PDR was
-stopped undecided after 1,400 s at frame 338, and again after 3,600 s at frame 376 in a second run, so this is
-no proof, and its target ``make mutant-proofs-open`` fails. The pass bits and the fail flag depend on the
-order of March C-, which writes every word in its first element before any read, and PDR did not find that
-invariant in the time. ``bist_line_pins`` is the same miter without those two outputs, and PDR proved it in
-169 s, and in 359 s when repeated through the make target. So, apart from the pass bits and the fail flag, the
-mutant changes only the data bit of the line operation, and the write data of the line memory while BIST
-drives it. The controls of both invert the functional write data and fail in the first step.
+stopped undecided after 1,400 s at frame 338, and again after 3,600 s at frame 376 in a second run. The pass
+bits and the fail flag depend on the order of March C-, which writes every word in its first element before
+any read, and PDR did not find that invariant in the time. ``bist_line_pins`` is the same miter without those
+two outputs, and PDR proved it in 169 s, and in 359 s when repeated through the make target. The miter now
+states the march order as invariants of its own, described below, and k-induction proves it with the pass
+bits and the fail flag. The controls of both invert the functional write data and fail in the first step.
 
-``rtl/ccl_bist.sv:196`` therefore stays open. Two parts of its reason above rest on argument alone: that
-March C- passes on the mutant as on the design, and that no plane reads a line memory word left by BIST
-without masking it. The second needs the whole front end with the line memory contents, and no miter of
-that size was tried.
+The mutant therefore changes only the data bit of the line operation and the write data of the line memory
+while BIST drives it, and March C- passes on it as on the design. One part of the reason above still
+rests on argument alone: that no plane reads a line memory word left by BIST without masking it. That part
+needs the whole front end with the line memory contents, and no miter of that size was tried.
+
+Invariants of the line March C- miter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The invariants are assertions of the miter, so they are proved along with its conclusion, and no assumption
+was added. The RTL and the conclusion at the ports are unchanged. The controls compile the miter without the
+invariants (``PORTS_ONLY``), so each still fails on a port. The invariants say that:
+
+- every register of the two controllers, the register stages and the collars is equal in both copies, apart
+  from the data bit, which is inverted wherever its stage is enabled, and the expected and fail bits, which
+  the last item covers;
+- an enabled collar was loaded at the last clock edge, so its gate latch is open;
+- while the line march runs, the controller is in MARCH and the element is at most 5;
+- the clear runs one stage ahead of the first write, and when element 0 stands at word ``a``, the operation
+  register, the register stage and the collar hold the writes of words ``a-1``, ``a-2`` and ``a-3``, and
+  every lower word has landed inverted;
+- the last three writes of element 0 land in the first three steps of element 1, after which every word holds
+  inverted data until DRAIN ends, and the collar reads only in that span;
+- DRAIN empties the pipeline one stage a cycle, so RELEASE holds no read;
+- once the clear has reached the collar, a checked read finds inverted data against an inverted expected bit,
+  so both fail bits, and their register stages one cycle later, are equal.
+
+The invariants were first checked in two ``yosys`` simulations of the miter, each a BIST run cut by a core
+reset (in element 0 and in element 2) and then a full run. An invariant that ended element 1's early span one
+step too soon failed there, and the exact one passed. PDR was then given the invariants. A first set, which
+only said that every word written is inverted or has its write in one of the three stages, was stopped
+undecided after 330 s at frame 59, and the exact set after 190 s at frame 63. k-induction (smtbmc with yices)
+gave a counterexample to induction in each of five runs of a few seconds, and these named the invariants that
+were missing: the equal controller registers, the staged fail bits of the other five line macros, the open
+gate latch, the emptying in DRAIN, the clear ahead of the first write, and the element bound (element 7 wraps
+to 0 with the march still busy). With all of them, induction closes at depths 2 to 6, and the target runs
+depth 4::
+
+    bist_line_background (line March C- data inverted): proved after 2 s
+    summary: successful proof by k-induction.
+    bist_line_background (functional line write data inverted): counterexample after 1 s
+      failed assertion at background_miter.sv:180.7-180.31
+
+=================================== ============================ ============================
+Figure                              Before                       With the invariants
+=================================== ============================ ============================
+``bist_line_background``            undecided after 3,600 s,     proved in 2 s, k-induction
+                                    PDR at frame 376             at depth 4
+``bist_line_pins``                  proved in 169 s and 359 s    proved in 99 s
+``make mutant-proofs-open``         fails                        passes, with no proof left
+``make mutant-controls``            5 counterexamples            5 counterexamples
+=================================== ============================ ============================
+
+``bist_line_pins`` is built as before, without the invariants, and stays in ``make mutant-proofs`` as a check
+of the ports apart from them. Its miter is unchanged, and its runtimes differ with the machine's load.
+
+Not checked: the front end's reads of the words that BIST leaves, as said above. Like the collar proofs, this
+proof starts from all registers at 0 in both copies, with equal macro contents. k-induction needs no run as
+deep as a march, so the only run of this miter that latches the pass bits at the end of a march is the
+simulation above. A probe that also stopped the checks of the mutant's collar ended undecided on a broken
+invariant in 3 s, as it should.
 
 Figures
 ~~~~~~~

@@ -91,8 +91,9 @@ Open:
 - Throughput 0.9203 meets the 0.9 acceptance bar but not the 0.931 that 64 planes in 5 ms need. Words
   wait for fold credits (the fold FIFO drains one fold a cycle) and for merge credits behind the union
   engine. Three changes to the merge reservation gained little (`runs/rtl_rework.rst`).
-- The line memory BIST mutant (`rtl/ccl_bist.sv:196`) survives; its proof ran undecided for an hour
-  (`make mutant-proofs-open` fails).
+- The line memory BIST mutant (`rtl/ccl_bist.sv:196`) survives. Its proof now closes at the ports of the
+  BIST controller and the line collar (`make mutant-proofs`), so March C- passes on it as on the design, but
+  that no plane reads the all-ones words it leaves without masking them rests on argument alone.
 - CI takes 27 minutes against an aim of 20; global placement is 12 of them.
 - The GDS has filler and decap cells but no metal fill, because the kit's flow gives no fill rules.
 - The cell count is about twice the planned 50,000; the specification gives the size as built.
@@ -115,7 +116,7 @@ content of its inputs or its thread count changes.
 | `make bench` | `signoff run signoff/ccl.toml --only lock,design,bench` |
 | `make model-test`, `make model` | the reference model against a plain flood fill (pytest); both Murphi models (outside CI, about 6 minutes) |
 | `make cases` | regenerates `tests/cases` from `tests/cases/generate.py` |
-| `make mutant-proofs mutant-controls` | SymbiYosys proofs that surviving mutants change nothing at the ports, and controls that must fail (`make mutant-proofs-open` runs the proof still undecided, see `runs/bench.rst`) |
+| `make mutant-proofs mutant-controls` | SymbiYosys proofs that surviving mutants change nothing at the ports, and controls that must fail (`make mutant-proofs-open` runs any proof still undecided, none at present) |
 | `make eco` | the ECO stage on the flow's final database into `build/ccl/eco`, on sign-off's extraction of it: slew repair where a limit is broken, setup repair by Vt swaps in place, then sizing and buffers, hold repair, and a route of the changed nets in windows; part of `make signoff` |
 | `make check-floorplan check-place report-timing` | the flow's own checks on a database (`CHECK_ODB=`) |
 | `make xprop-netlist scan-shift sram-slack` | four-state reset run of a netlist (`NETLIST=`), shift simulation through every chain of the final database, SRAM path slack on sign-off's slow-corner SPEF |
