@@ -12,10 +12,12 @@ CCL_ECO_INPUTS = $(CCL_COMMON) flow/ccl/eco.mk flow/ccl/eco.tcl flow/ccl/eco_rou
 # corners. Every unchanged net is timed on sign-off's own extraction, so only
 # the rerouted nets, on global-route estimates until sign-off extracts them,
 # can differ from sign-off.
-# On R4 this session read 5.9 ps of hold at the fast corner where sign-off
-# read 1.0 ps, so hold is repaired to 5 ps.
+# Hold is repaired only where it misses. Each hold buffer brings nets that
+# are routed again in windows, and on R5 two buffers for paths at +2.5 ps,
+# which sign-off passes, stopped the window's route on a pin without access
+# (DRT-1231). This session and sign-off read the same 2.5 ps on R5.
 CCL_ECO_SETUP_MARGIN ?= 5
-CCL_ECO_HOLD_MARGIN ?= 5
+CCL_ECO_HOLD_MARGIN ?= 0
 
 # Threshold-voltage swaps at most, the first step of setup repair.
 CCL_ECO_VT_SWAPS ?= 200
