@@ -92,6 +92,17 @@ foreach inst [$block getInsts] {
 # only what remains below the margin gets buffers. Hold follows in every scene
 # and may not take setup below the margin.
 set setup_margin $::env(CCL_ECO_SETUP_MARGIN)
+
+# A Vt swap keeps the cell's outline and pins, so its wires stay and nothing
+# is routed again. The swaps are made before the incremental global route
+# starts, which would take the wires of every net on a swapped cell (11 nets
+# for two swaps on R5).
+if {[ccl_eco_setup_wns] < $setup_margin} {
+  set swaps [ccl_vt_swap_repair [get_scenes *_slow] [get_scenes *_fast] $setup_margin \
+    $::env(CCL_ECO_HOLD_MARGIN) $::env(CCL_ECO_VT_SWAPS)]
+  puts "eco: $swaps threshold-voltage swaps"
+  ccl_eco_slack swapped
+}
 global_route -start_incremental
 
 # Slew and capacitance first, on the extracted wires. Run R4 left 60 pins over
@@ -109,14 +120,6 @@ puts "eco: $violations slew and capacitance violations on the extracted wires ($
 if {$violations > 0} {
   repair_design -slew_margin $::env(CCL_ECO_SLEW_MARGIN) -cap_margin $::env(CCL_ECO_SLEW_MARGIN) -verbose
   ccl_eco_slack electrical
-}
-# A Vt swap keeps the cell's outline and pins, so its wires stay and nothing
-# is routed again; sizing and buffers follow only where swaps fall short.
-if {[ccl_eco_setup_wns] < $setup_margin} {
-  set swaps [ccl_vt_swap_repair [get_scenes *_slow] [get_scenes *_fast] $setup_margin \
-    $::env(CCL_ECO_HOLD_MARGIN) $::env(CCL_ECO_VT_SWAPS)]
-  puts "eco: $swaps threshold-voltage swaps"
-  ccl_eco_slack swapped
 }
 if {[ccl_eco_setup_wns] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -skip_last_gasp -verbose
@@ -221,6 +224,9 @@ set count 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL"} {
     incr count
+    if {![dict exists $rerouted [$net getName]]} {
+      puts "eco: [$net getName] has no wires and was not changed"
+    }
   }
 }
 puts "eco: $changed_nets nets changed, $count nets to reroute"
