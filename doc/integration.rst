@@ -408,21 +408,19 @@ from the placement of the RTL being built.
 Open items
 ----------
 
-The following items are open. The block abstract above gives the figures of run R4 (commit af78172, release
-1.0), which is routed but not signed off.
+The following items are open. The block abstract above gives the figures of run R4 (commit af78172,
+release 1.0), which is routed but not signed off. Run E4 (commit 8b3956e, record Slew closure run) gives
+SIGNOFF PASS with the same floorplan and RTL; its hand-off views have not been written yet.
 
-* Sign-off of R4 passes every check but the electrical one: 60 pins exceed the 320 ps slew limit at the
-  slow corner (worst 381.5 ps) on five nets, among them a placement buffer of 122 sinks. Setup, hold, the
-  clock checks, routing, the DRC deck, LVS and IR drop pass. The ECO stage (``make eco``) now repairs slew
-  on the extracted wires; ``make signoff`` does not run it, and no ECO database has been signed off.
-* Table bank 5's read into the union engine keeps 20.7 ps of the 30 ps SRAM margin on R4's extracted
-  parasitics (typical-only SRAM views).
+* On R4, 60 pins exceed the 320 ps slew limit at the slow corner on five nets, and table bank 5's read
+  keeps 20.7 ps of the 30 ps SRAM margin. Both are met on E4.
 * The sustained throughput of 0.9203 words per cycle meets the acceptance bar of 0.9 but not the 0.931 that
   64 planes in 5 ms need. Words wait for fold credits and, in bursts of pairs, for merge credits.
 * The cell count (94,001 synthesized) is about twice the planned 50,000. The function is unchanged.
 * The GDS holds filler and decap cells but no metal fill, which the SoC's fill must supply.
-* The line memory BIST mutant survives, and its proof has not closed (``runs/bench.rst``). The other
-  survivors are caught by a test or proved equivalent at the ports.
+* The line memory BIST mutant survives in the mutant run. Its proof at the BIST controller and collar
+  closes; that no plane reads the words it leaves rests on argument. The other survivors are caught by a
+  test or proved equivalent at the ports.
 * Icarus does not compile the RTL as written, so the four-state reset run is made on the synthesized
   netlist.
 * No bench run varies the clock ratio, and several overlapping requests at the ring registers have no

@@ -29,6 +29,8 @@ R3    1191fac    sign-off        -11.2 ps   -25.7 ps   met        0        0    
 E2    1191fac    ECO, global     +5.6 ps    0          +6.7 ps    none     none  +4 buffers   eco_r3.rst
 R4    e376270    sign-off        +20.7 ps   0          +1.0 ps    0        0     12,410 um2   closure_run.rst
 E3    e376270    sign-off (ECO)  +2.1 ps    0          +1.1 ps    0        0     12,413 um2   closure_run.rst
+R5    e376270    sign-off        -5.4 ps    -5.4 ps    +2.5 ps    0        0     12,435 um2   slew_closure.rst
+E4    e376270    sign-off (ECO)  +20.2 ps   0          +2.5 ps    0        0     12,435 um2   slew_closure.rst
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 
 The bench figures come from ``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants`` and
@@ -43,6 +45,10 @@ on extracted parasitics, where hold passes in every mode and corner.
 R4 is the closure run, ``make signoff`` in a clean checkout of af78172 (RTL of e376270); its figures are
 sign-off's on extracted parasitics, and it misses only the slew limit. E3 is the ECO stage run on R4's final
 database, read by sign-off; it misses the slew limit at the fast corner only.
+
+R5 is ``make signoff`` in a clean checkout of a8b50d7, whose flow repairs slew and capacitance with margins;
+it meets the slew limit and misses setup by 5.4 ps on one endpoint. E4 is ``make signoff`` of 8b3956e on R5's flow
+databases, with the ECO stage in it, and gives SIGNOFF PASS.
 
 The hand-off views written from R3's final database, the faults found in them and the check that holds
 them are recorded in ``handoff_views.rst``.

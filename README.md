@@ -8,93 +8,91 @@ reached over an 8-bit daisy-chained register ring on its own clock. The block is
 891 MHz with 14 SRAM macros (8 label table banks of 256 x 128, 6 line memory macros of 64 x 64), memory
 BIST and full scan.
 
-![Routed layout, run R4](doc/images/ccl_routed.png)
+![Routed layout, run E4](doc/images/ccl_routed.png)
 
-The picture is the routed database of run R4 (commit af78172), drawn by `scripts/layout_picture.py`: line
+The picture is the routed database of run E4 (commit 8b3956e), drawn by `scripts/layout_picture.py`: line
 memory along the north edge, label table banks along the south edge, front end in blue, back end in green,
 ingress in orange, ring and crossings in magenta, BIST in red, unnamed synthesis cells in white.
 
-**The design is not signed off.** Release 1.0 is commit af78172. Its release run is R4, `make signoff` in a
-clean checkout: the flow reached GDS with no router violation, and `signoff run` passed 27 checks, setup
-and hold among them in every mode and corner, and failed one, the slew limit on five nets (60 pins over
-320 ps at the slow corner, worst 381.5 ps). The project's own SRAM slack check also misses: one table bank
-read keeps 20.7 ps of its 30 ps. `signoff run --release` on R4 gave SIGNOFF FAIL, with 29 checks passed and electrical failed (`runs/excerpts/r4_release.txt`). The ECO stage, which
-now repairs slew on the extracted wires, was run on R4's database by hand (run E3): sign-off of its
-layout passes every check but electrical, with slew met at the slow and typical corners and 37 pins over
-the limit at the fast corner (worst 339.9 ps), and its SRAM paths keep 47.4 ps. E3 is no release: `make
-signoff` does not run the ECO stage, and the stage's own route check failed (see Open).
+**`make signoff` of commit 8b3956e gives SIGNOFF PASS** (run E4, `runs/slew_closure.rst`): 29 checks pass in
+`func`, `shift` and `bist` at SS, TT and FF, and the project's own checks pass (four-state run, floorplan and
+scan check, SRAM slack, scan shift). E4 is `make signoff` in the worktree of run R5 (a clean checkout of
+a8b50d7, `make signoff` to the end) once moved to 8b3956e; every flow stage kept R5's database because its
+inputs were unchanged, and the ECO stage and sign-off ran anew. A `make signoff` from an empty build folder
+at 8b3956e has not been run. `runs/signoff.csv` was written by E4 with `--record`. The release run
+(`signoff run --release`) has not been made on E4, so release 1.0 (commit af78172, run R4, SIGNOFF FAIL on
+the slew limit) is still the last release. Two targets of the specification stay open: 0.931 words per cycle
+for 64 planes in 5 ms (0.9203 measured), and CI at about 20 minutes (see Open).
 
 ## Targets and results
 
-R4 is `make signoff SIGNOFF_FLAGS="--record -j 12"` in a clean checkout of commit af78172 (`runs/closure_run.rst`).
-Its figures marked "extracted" come from that `signoff run` on the final database at the slow, typical and
-fast corners; `runs/excerpts/r4_signoff.txt` is an excerpt of its report. Both SRAM macros have
-typical-only timing views, so every SRAM, power and IR-drop figure is an estimate. "bench" is the bench,
-coverage and mutant run of the same commit inside R4's sign-off.
+E4 is `make signoff SIGNOFF_FLAGS="--record -j 12"` of commit 8b3956e on run R5's flow databases
+(`runs/slew_closure.rst`). Its figures marked "extracted" come from that `signoff run` on the ECO stage's
+layout at the slow, typical and fast corners; `runs/excerpts/e4_signoff.txt` is an excerpt of its report.
+Both SRAM macros have typical-only timing views, so every SRAM, power and IR-drop figure is an estimate.
+"bench" is the bench, coverage and mutant run inside E4's sign-off.
 
 | target | specification | measured | run | commit | state |
 |---|---|---|---|---|---|
-| core clock | 891 MHz (1,122 ps), every mode, slow corner | setup +20.7 ps in func and bist at SS, +6,708.8 ps in shift, extracted | R4 | af78172 | met |
-| hold | every mode and corner | +1.0 ps at FF, +17.9 ps at TT, +33.5 ps at SS, extracted, with no ECO | R4 | af78172 | met |
-| SRAM paths | 30 ps setup with collars | 20.7 ps on table bank 5's read into the union engine's request queue, every other path group 60.9 ps or more (`make sram-slack`, extracted, typical-only views) | R4 | af78172 | open |
-| slew and capacitance | Liberty limits | slew: 60 pins over 320 ps at SS (47 at TT, 58 at FF) on five nets, worst 381.5 ps; capacitance passes; clock slew 35.4 ps | R4 | af78172 | open |
-| slew, after the ECO stage | Liberty limits | SS and TT pass; 37 pins over at FF, worst 339.9 ps; SRAM paths 47.4 ps or more; setup fell to +2.1 ps at SS on a buffered net | E3 | 0191108 | open |
-| port buffers | a buffer at each switching port | passes | R4 | af78172 | met |
-| port registers | within 5% of the period of the mean clock arrival | port skew 28.1 ps against 56.1 ps; clocks check passes in every mode and corner | R4 | af78172 | met |
-| ring clock | 200 MHz, asynchronous | setup met; crossings pass | R4 | af78172 | met |
-| scan shift | 100 MHz | shift mode met, extracted; shift simulation passes on all 16 chains of the routed netlist, resets included | R4 | af78172 | met |
-| scan chains | 16 chains of at most 700 flops, `ring_clk` apart | 15 chains of 689 to 690 on `clk`, one of 189 on `ring_clk` (10,525 flops) | R4 | af78172 | met |
-| full scan | every flop, collars included | 10,521 scan flops and the 4 reset synchronizer flops behind scan multiplexers | R4 | af78172 | met |
-| sustained throughput | 0.9 words per cycle | 0.9203 (`FIGURE words_per_cycle`) | R4 | af78172 | met |
-| 64 planes in 5 ms | 0.931 words per cycle | 0.9203 | R4 | af78172 | open |
-| March C- on all 14 macros | at most 4,000 cycles, pass/fail per macro | 2,884 cycles, 14 pass bits read | R4 | af78172 | met |
-| size | about 50,000 cells planned (ceiling 100,000 in the limits) | 94,001 synthesized, 85,770 without buffers and ties, 10,525 flops | R4 | af78172 | within the ceiling, over the plan (the specification gives the size as built) |
-| SLVT share | at most 35% of cells | 13.2% of 105,599 cells, routed | R4 | af78172 | met |
-| utilization | 54%, rectangle near 2:1 | 52.9% (cells 12,594 um2, macros 12,640 um2), core 308.88 x 154.44 um (2:1) | R4 | af78172 | met |
-| die area (goal) | at most 52,200 um2 | 49,724 um2 (313.20 x 158.76 um) | R4 | af78172 | met |
-| signals | M1 to M7 | routed with no router violation; routing, DRC deck and LVS by connectivity pass | R4 | af78172 | met |
-| static IR drop | 3% per rail | VDD 1.714%, VSS 1.705% at 136.2 mW (workload, typical corner, estimate) | R4 | af78172 | met |
-| bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.52% lines, 99.00% branches; 28 of 30 and 19 of 20 | R4 | af78172 | met |
-| four-state reset | no unknown control output after reset | passes on R4's synthesized netlist | R4 | af78172 | met |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL: 27 checks pass, electrical fails (slew) | R4 | af78172 | open |
+| core clock | 891 MHz (1,122 ps), every mode, slow corner | setup +20.2 ps in func and bist at SS, +6,696.7 ps in shift, extracted | E4 | 8b3956e | met |
+| hold | every mode and corner | +2.5 ps at FF, +9.4 ps at TT, +20.4 ps at SS, extracted | E4 | 8b3956e | met |
+| SRAM paths | 30 ps setup with collars | 50.9 ps or more on every read and write (`make sram-slack`, extracted, typical-only views) | E4 | 8b3956e | met |
+| slew and capacitance | Liberty limits | pass at every corner in every mode; clock slew 34.8 ps | E4 | 8b3956e | met |
+| port buffers | a buffer at each switching port | passes | E4 | 8b3956e | met |
+| port registers | within 5% of the period of the mean clock arrival | port skew 13.1 ps against 56.1 ps; clocks check passes in every mode and corner | E4 | 8b3956e | met |
+| ring clock | 200 MHz, asynchronous | setup met; crossings pass | E4 | 8b3956e | met |
+| scan shift | 100 MHz | shift mode met, extracted; shift simulation passes on all 16 chains of the routed netlist, resets included | E4 | 8b3956e | met |
+| scan chains | 16 chains of at most 700 flops, `ring_clk` apart | 16 chains, the longest 690 (10,525 scan cells) | E4 | 8b3956e | met |
+| full scan | every flop, collars included | 10,521 scan flops and the 4 reset synchronizer flops behind scan multiplexers | E4 | 8b3956e | met |
+| sustained throughput | 0.9 words per cycle | 0.9203 (`FIGURE words_per_cycle`) | E4 | 8b3956e | met |
+| 64 planes in 5 ms | 0.931 words per cycle | 0.9203 | E4 | 8b3956e | open |
+| March C- on all 14 macros | at most 4,000 cycles, pass/fail per macro | 2,884 cycles, 14 pass bits read | E4 | 8b3956e | met |
+| size | about 50,000 cells planned (ceiling 100,000 in the limits) | 93,987 synthesized, 10,525 flops | E4 | 8b3956e | within the ceiling, over the plan (the specification gives the size as built) |
+| SLVT share | at most 35% of cells | 13.3% of 105,788 cells, routed | E4 | 8b3956e | met |
+| utilization | 54%, rectangle near 2:1 | 53.0% (cells 12,619 um2, macros 12,640 um2), core 308.88 x 154.44 um (2:1) | E4 | 8b3956e | met |
+| die area (goal) | at most 52,200 um2 | 49,724 um2 (313.20 x 158.76 um) | E4 | 8b3956e | met |
+| signals | M1 to M7 | routed with no router violation; routing, DRC deck and LVS by connectivity pass | E4 | 8b3956e | met |
+| static IR drop | 3% per rail | 1.714% (12.0 mV) at 136.2 mW (workload, typical corner, estimate) | E4 | 8b3956e | met |
+| bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.52% lines, 99.00% branches; 28 of 30 and 19 of 20 | E4 | 8b3956e | met |
+| four-state reset | no unknown control output after reset | passes on the synthesized netlist | E4 | 8b3956e | met |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS: 29 checks pass | E4 | 8b3956e | met |
 | protocol model | no error, each model under 5 minutes | no error; 200 s and 140 s | `make model` | 68e2bce | met |
-| CI | about 20 minutes, every step passing | 27 minutes (1,625 s), 8 of 8 steps passed, beside R4's clock tree and global route | `.ci/run` | af78172 | open |
+| CI | about 20 minutes, every step passing | 23 minutes (1,372 s), 8 of 8 steps passed | `.ci/run` | 27403b0 | open |
 
 ## Closed and open
 
-Closed in this pass, with run R4 (commit af78172):
+Closed with runs R5 and E4 (commits a8b50d7 to 8b3956e):
 
-- Setup at the slow corner, missed by 11.2 ps on R3: the flow now repairs to 20 ps of setup slack, and R4
-  keeps +20.7 ps after extraction.
-- Hold in every mode and corner without an ECO, the port registers, the clock checks, the scan chains and
-  full scan, the floorplan, the IR drop and the function checks, all read on R4.
-- After R4 (commits 7c7f994 to fdff62d, tests only): the PE key compare's mutants that make label 2047 compare as none are caught by a
-  new case, and those left change no record for the reason given in `runs/bench.rst`; the ingress and
-  collar clock gate survivors are proved equivalent at the ports (`make mutant-proofs`).
-- The hand-off views and their check (`make handoff`), first written from R3 (`runs/handoff_views.rst`).
+- Slew: R4 left 60 pins over the 320 ps limit on nets that the flow's global-route estimates had put under
+  it, by up to 1.37 times. The flow now repairs slew and capacitance with margins of 30% and 20%, and R5
+  meets the limit at every corner after extraction. Two earlier attempts fell short: the flow's repair
+  without a margin (R4) and the ECO stage's repair on R4's extracted wires (E3).
+- `make signoff` runs the ECO stage on the flow's final database and signs off its layout. The stage
+  repairs setup by Vt swaps that keep each cell's outline and wires, so on E4 it routed nothing. Its check
+  of routed windows counts only markers on changed nets and cells, and fails on E3's windows as it must.
+- Setup: R5 missed by 5.4 ps on one endpoint of the label table's fold port after extraction; one swap in
+  the ECO stage gives +20.2 ps on E4.
+- SRAM margin: every SRAM path keeps 50.9 ps or more on E4 (30 ps asked); R4 had kept 20.7 ps.
+- The line memory BIST mutant's proof at the BIST controller and the line collar now closes by
+  k-induction with the march order as invariants (`make mutant-proofs`, `runs/bench.rst`).
 
 Open:
 
-- Slew: 60 pins over the 320 ps limit on five nets of R4 (a placement buffer driving 122 sinks, two INVx1,
-  an AOI21x1 and a scan flop). The flow repairs slew on global-route estimates, and these nets came out up
-  to 19% over once extracted. The ECO stage now repairs slew on sign-off's parasitics before setup. Its run
-  on R4 (E3, `runs/closure_run.rst`) cleared the slow and typical corners and left 37 pins at the fast
-  corner, behind the buffers it added on the 122-sink net, whose new wires it judged on estimates. Two
-  attempts so far: the flow's repair and this ECO; a slew margin in the flow's own repair is the next.
-- The ECO stage's check of its routed windows in the full block counts markers that sign-off does not (37
-  on R4's own routed database in one window), so it failed E3 with 444, of which 10 lie on rerouted nets,
-  while sign-off's routing, DRC and LVS checks passed E3. Until that check is mended the stage fails, and
-  `make signoff` does not run it.
-- SRAM margin: table bank 5's read into the union engine keeps 20.7 ps of the 30 ps on R4. On global-route
-  estimates the worst SRAM path kept 58.2 ps, so the loss is again the step from estimates to extracted
-  wires. The ECO stage repairs setup with the same margin on the extracted wires.
 - Throughput 0.9203 meets the 0.9 acceptance bar but not the 0.931 that 64 planes in 5 ms need. Words
   wait for fold credits (the fold FIFO drains one fold a cycle) and for merge credits behind the union
   engine. Three changes to the merge reservation gained little (`runs/rtl_rework.rst`).
-- The line memory BIST mutant (`rtl/ccl_bist.sv:196`) survives. Its proof now closes at the ports of the
-  BIST controller and the line collar (`make mutant-proofs`), so March C- passes on it as on the design, but
-  that no plane reads the all-ones words it leaves without masking them rests on argument alone.
-- CI takes 27 minutes against an aim of 20; global placement is 12 of them.
+- CI takes about 23 minutes against an aim of 20. Global placement is 11 to 12 of them, and runs mostly on
+  one thread (timing-driven), so a trial with eight jobs in place of four took 1,467 s beside R5's global
+  route and was not kept.
+- The release run (`signoff run --release`) has not been made on E4, and no `make signoff` of 8b3956e has
+  started from an empty build folder. The hand-off views and the block abstract in `doc/integration.rst`
+  are still those of R4.
+- The line memory BIST mutant (`rtl/ccl_bist.sv:196`) survives in the mutant run. That no plane reads the
+  all-ones words it leaves without masking them rests on argument alone.
+- The ECO stage's window route stops on a pin without access (DRT-1231) when the router needs the
+  untouched nets around it; on R5 it stopped so for two hold buffers and, before the swaps moved ahead of
+  the incremental global route, for 11 nets of two swapped cells. A stage that adds cells can still stop
+  so.
 - The GDS has filler and decap cells but no metal fill, because the kit's flow gives no fill rules.
 - The cell count is about twice the planned 50,000; the specification gives the size as built.
 - Icarus does not compile the RTL as written, so the four-state run is made on the synthesized netlist.
