@@ -9,9 +9,10 @@ two resets and one supply pair from the SoC. What the block does at its ports an
 Mafikeng-CCL interface description. The figures that depend on the layout are collected under Block
 abstract.
 
-**The block is not signed off.** The figures of the block abstract come from run R4, the routed layout of
-commit af78172 (release 1.0), from its sign-off run and from the hand-off views written from its final
-database. Figures elsewhere name their run.
+``make signoff`` of commit 8b3956e gives SIGNOFF PASS (run E4). The figures of the block abstract come
+from E4's sign-off run and from the hand-off views written from its signed-off database. The release run
+has not been made on E4, so the last release is still 1.0 (commit af78172, run R4), which is not signed
+off. Figures elsewhere name their run.
 
 Deliverables
 ------------
@@ -194,7 +195,7 @@ collar clock gates without passing a flop, which keeps every flop clocked during
 capture the collar multiplexers follow the scanned value of their enable flop. The shift simulation
 (``make scan-shift``) holds every functional input at 0 and ``rst_n`` and ``ring_rst_n`` high, except for
 one short pulse on each, which must set the synchronizer flops at their listed chain positions. It passed
-on all 16 chains of R4's routed netlist. No pattern set has been generated, and capture has not
+on all 16 chains of E4's routed netlist (and of R4's). No pattern set has been generated, and capture has not
 been simulated. ``test_mode`` and ``scan_en`` must be held at 0 outside test.
 
 Memory BIST
@@ -226,9 +227,9 @@ models. A failing macro cannot be provoked from the ports, so the fail path has 
 Block abstract
 --------------
 
-The figures of this section come from run R4 (commit af78172 with the RTL of e376270, run record Closure
-run), its sign-off run and the hand-off views written from its final database. R4 is not signed off: 60
-pins exceed the slew limit on five nets (see Open items).
+The figures of this section come from run E4 (commit 8b3956e with the RTL of e376270, run record Slew
+closure run), its sign-off run, which gives SIGNOFF PASS, and the hand-off views written from the ECO
+stage's database that it signed off.
 
 Outline
 ~~~~~~~
@@ -238,7 +239,7 @@ Item              Value
 ================= ======================================================================================
 Die               313.20 x 158.76 um (49,724 um2), origin (0, 0)
 Core              308.88 x 154.44 um, origin (2.16, 2.16)
-Utilization       52.9% of the core, routed
+Utilization       53.0% of the core, routed
 Obstructions      M1 to M7 over the whole outline, cut back by one track pitch around each pin shape on
                   its layer, and the Vt implant layers over the whole outline
 Free layers       M8 and M9 over the whole block
@@ -249,11 +250,11 @@ Pins
 
 Every signal pin lies on the die edge of its port group and is 0.084 um deep and 0.024 um wide, at
 least 0.096 um from the next. The flow places each group within a span of its edge, counted from the core
-origin. The table is generated from R4's LEF abstract by ``scripts/check_handoff.py --pin-table``, apart
+origin. The table is generated from E4's LEF abstract by ``scripts/check_handoff.py --pin-table``, apart
 from the span column, which is the floorplan setting.
 
 =========== ============================================ ===== ====== ============= =======================
-Edge        Ports                                        Pins  Layer  Span (core)   R4 pins (die)
+Edge        Ports                                        Pins  Layer  Span (core)   E4 pins (die)
 =========== ============================================ ===== ====== ============= =======================
 West        ``s_mask_tdata[63:0]``, ``s_mask_tlast``,    68    M4     4 to 128 um   y 28.70 to 104.18 um
             ``s_mask_tready``, ``s_mask_tuser``,
@@ -293,23 +294,23 @@ Clock latency and skew
 
 Latency is the mean clock arrival at the registers, with the SDC's driving cell on the clock pin, and it
 is the reference of the port budgets. The port register spread is the largest distance of a register
-behind a port from that mean. The figures come from R4's sign-off run (``func`` mode, extracted), apart
+behind a port from that mean. The figures come from E4's sign-off run (``func`` mode, extracted), apart
 from the tree latency of the Liberty models, which runs from the clock pin, without a driving cell, to the
 earliest and the latest register.
 
 ================================================ ============== ============== ==============
 Figure                                           SS             TT             FF
 ================================================ ============== ============== ==============
-``clk`` latency                                  351.8 ps       269.0 ps       222.2 ps
-``ring_clk`` latency                             118.5 ps       89.9 ps        74.3 ps
-``clk`` port register spread (limit 56.1 ps)     28.1 ps        21.2 ps        17.3 ps
-``ring_clk`` port register spread (limit 250 ps) 5.5 ps         4.5 ps         4.1 ps
-``clk`` tree latency in the model, rising        255 to 391 ps  202 to 308 ps  172 to 263 ps
-``ring_clk`` tree latency in the model, rising   96 to 112 ps   76 to 89 ps    64 to 76 ps
+``clk`` latency                                  349.0 ps       266.5 ps       219.8 ps
+``ring_clk`` latency                             117.7 ps       89.3 ps        73.7 ps
+``clk`` port register spread (limit 56.1 ps)     13.1 ps        10.6 ps        9.5 ps
+``ring_clk`` port register spread (limit 250 ps) 6.4 ps         5.4 ps         5.0 ps
+``clk`` tree latency in the model, rising        238 to 405 ps  186 to 323 ps  157 to 276 ps
+``ring_clk`` tree latency in the model, rising   95 to 112 ps   75 to 89 ps    63 to 76 ps
 ================================================ ============== ============== ==============
 
-The worst clock slew is 35.4 ps at the typical corner, and sign-off reports a clock skew
-(``clock_skew_ns``) of 87.7 ps. The clock pins carry no driving cell in the models, so the SoC's tree
+The worst clock slew is 34.8 ps at the typical corner, and sign-off reports a clock skew
+(``clock_skew_ns``) of 96.2 ps. The clock pins carry no driving cell in the models, so the SoC's tree
 must allow for the model's latency from its own driver onwards.
 
 Port budgets
@@ -335,30 +336,30 @@ Ports                                  Clock        ``func``      ``bist``      
 The scan budgets are 30% of the period of their clock. The resets reach only the reset synchronizers and
 have no hold check.
 
-Sign-off's slack of R4, with every port budget above applied:
+Sign-off's slack of E4, with every port budget above applied:
 
 ================================== ======================== ======================== ======================
 Figure                             ``func``                 ``bist``                 ``shift``
 ================================== ======================== ======================== ======================
-Setup, slow corner                 +20.7 ps                 +20.7 ps                 +6,716.6 ps
-Hold, worst corner (fast)          +1.0 ps                  +1.0 ps                  +1.0 ps
-Output setup, slow corner          +116.0 ps                +116.0 ps                +6,708.8 ps
-                                   (``s_mask_tready``)      (``s_mask_tready``)      (``scan_out[4]``)
-Output hold, fast corner           +38.8 ps                 +38.8 ps                 +38.8 ps
-                                   (``m_desc_tdata[27]``)   (``m_desc_tdata[27]``)   (``m_desc_tdata[27]``)
-Reset recovery, slow corner        +1,096 ps                +1,096 ps                +9,974 ps
+Setup, slow corner                 +20.2 ps                 +20.2 ps                 +6,696.7 ps
+Hold, worst corner (fast)          +2.5 ps                  +2.5 ps                  +2.5 ps
+Output setup, slow corner          +134.9 ps                +134.9 ps                +6,698.5 ps
+                                   (``s_mask_tready``)      (``s_mask_tready``)      (``scan_out[3]``)
+Output hold, fast corner           +41.5 ps                 +41.5 ps                 +41.5 ps
+                                   (``m_desc_tdata[48]``)   (``m_desc_tdata[48]``)   (``m_desc_tdata[48]``)
+Reset recovery, slow corner        +1,094 ps                +1,094 ps                +9,972 ps
                                    (``ring_rst_n``)         (``ring_rst_n``)         (``ring_rst_n``)
 ================================== ======================== ======================== ======================
 
-The worst setup path at the slow corner is table bank 5's read into the union engine's request queue,
-inside the block. The worst hold path at the fast corner runs from a line memory collar register to its
-macro's write address. The worst input path at the typical and fast corners runs from
-``s_mask_tdata[56]`` into the ingress (+183.6 ps and +228.3 ps).
+The worst setup path at the slow corner runs inside the PE row, into its segmented bus. The worst hold
+path at the fast corner is a scan path from the union engine into table bank 4's compare register. The
+worst input path at the typical and fast corners runs from ``s_mask_tdata[49]`` into the ingress (+186.8 ps
+and +229.6 ps).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The power comes from sign-off's power run on R4's routed netlist with extracted parasitics at the typical
+The power comes from sign-off's power run on E4's routed netlist with extracted parasitics at the typical
 corner, using the switching activity of the sustained workload run of the testbench (317 us of
 simulated time). The SRAM power is what the kit's typical-only views state, so every power and IR-drop
 figure is an estimate. Power at the slow and fast corners has not been run.
@@ -368,9 +369,9 @@ Figure                              Value
 =================================== ============================================
 Total power, workload, typical      136.2 mW (43.2 uJ over the run)
 SRAM macros                         109.8 mW
-Clock network                       11.8 mW
+Clock network                       11.7 mW
 Sequential cells                    11.5 mW
-Combinational cells                 3.2 mW
+Combinational cells                 3.3 mW
 Leakage, included above             2.0 mW
 =================================== ============================================
 
@@ -401,19 +402,17 @@ Pins                  Edge    Use
 ``scan_out[15]``
 ===================== ======= ============================================================================
 
-The chain list of R4 (``ccl_scan_chains.txt``) holds 10,525 flops in chains of 690, 689 and 189 flops.
-It belongs to R4's netlist and equals the committed ``views/scan_chains.txt``, which ``make views`` renews
+The chain list of E4 (``ccl_scan_chains.txt``) holds 10,525 flops in chains of 690, 689 and 189 flops.
+It belongs to E4's netlist and equals the committed ``views/scan_chains.txt``, which ``make views`` renews
 from the placement of the RTL being built.
 
 Open items
 ----------
 
-The following items are open. The block abstract above gives the figures of run R4 (commit af78172,
-release 1.0), which is routed but not signed off. Run E4 (commit 8b3956e, record Slew closure run) gives
-SIGNOFF PASS with the same floorplan and RTL; its hand-off views have not been written yet.
+The following items are open. The block abstract above gives the figures of run E4 (commit 8b3956e),
+which is signed off; release 1.0 (commit af78172, run R4) is not, since 60 pins exceeded the slew limit
+there.
 
-* On R4, 60 pins exceed the 320 ps slew limit at the slow corner on five nets, and table bank 5's read
-  keeps 20.7 ps of the 30 ps SRAM margin. Both are met on E4.
 * The sustained throughput of 0.9203 words per cycle meets the acceptance bar of 0.9 but not the 0.931 that
   64 planes in 5 ms need. Words wait for fold credits and, in bursts of pairs, for merge credits.
 * The cell count (94,001 synthesized) is about twice the planned 50,000. The function is unchanged.

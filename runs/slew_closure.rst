@@ -168,3 +168,17 @@ Verdict                              FAIL             FAIL             PASS
 Not run on E4: the release run (``signoff run --release``), the hand-off views, and a ``make signoff`` of
 8b3956e from an empty build folder. E4's flow stages are R5's, whose inputs the stamps found unchanged, and the
 flow repeated exactly at these thread counts when R4 was started twice.
+
+Hand-off views of E4
+--------------------
+
+``make handoff-views handoff-check handoff-check-bad`` in the same worktree, with E4's sign-off parasitics,
+wrote the GDS, LEF, netlist, Liberty views at SS, TT and FF, SPEF and SDC from the ECO stage's database in
+4 minutes 44 seconds. Every item of the check passed, and the check failed on the LEF without
+``s_mask_tvalid`` as it must::
+
+    check_handoff: all checks pass on build/handoff
+    FAIL  LEF: every top port has a pin (256 of 257; missing s_mask_tvalid)
+    handoff-check-bad: pass, the check fails on a LEF without s_mask_tvalid
+
+The pins lie where R4's did. The block abstract in the integration notes now gives E4's figures.

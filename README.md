@@ -86,7 +86,7 @@ Open:
   route and was not kept.
 - The release run (`signoff run --release`) has not been made on E4, and no `make signoff` of 8b3956e has
   started from an empty build folder. The hand-off views and the block abstract in `doc/integration.rst`
-  are still those of R4.
+  are E4's (`make handoff-views handoff-check handoff-check-bad` passed).
 - The line memory BIST mutant (`rtl/ccl_bist.sv:196`) survives in the mutant run. That no plane reads the
   all-ones words it leaves without masking them rests on argument alone.
 - The ECO stage's window route stops on a pin without access (DRT-1231) when the router needs the
