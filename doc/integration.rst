@@ -11,8 +11,8 @@ abstract.
 
 ``make signoff`` of commit 8b3956e gives SIGNOFF PASS (run E4). The figures of the block abstract come
 from E4's sign-off run and from the hand-off views written from its signed-off database. The release run
-has not been made on E4, so the last release is still 1.0 (commit af78172, run R4), which is not signed
-off. Figures elsewhere name their run.
+on E4's build also gives SIGNOFF PASS, but that build began from an earlier run's flow databases, so no
+release is named; the last release is still 1.0 (commit af78172, run R4), which is not signed off. Figures elsewhere name their run.
 
 Deliverables
 ------------

@@ -165,8 +165,7 @@ IR drop, worst rail                  1.714%           1.714%           1.714%
 Verdict                              FAIL             FAIL             PASS
 ==================================== ================ ================ ================
 
-Not run on E4: the release run (``signoff run --release``), the hand-off views, and a ``make signoff`` of
-8b3956e from an empty build folder. E4's flow stages are R5's, whose inputs the stamps found unchanged, and the
+Not run on E4: a ``make signoff`` of 8b3956e from an empty build folder. E4's flow stages are R5's, whose inputs the stamps found unchanged, and the
 flow repeated exactly at these thread counts when R4 was started twice.
 
 Hand-off views of E4
@@ -182,3 +181,16 @@ wrote the GDS, LEF, netlist, Liberty views at SS, TT and FF, SPEF and SDC from t
     handoff-check-bad: pass, the check fails on a LEF without s_mask_tvalid
 
 The pins lie where R4's did. The block abstract in the integration notes now gives E4's figures.
+
+Release run on E4
+-----------------
+
+``signoff run signoff/ccl.toml --release -j 10 --out build/signoff/release`` ran on E4's build after the
+worktree had moved to 698b257 (records and pending list only), with the specification's locked limits beside
+the worktree, and took 41 minutes (``runs/excerpts/e4_release.txt``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ccl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The build began from R5's flow databases rather than empty, so this run names no release.

@@ -19,9 +19,11 @@ ingress in orange, ring and crossings in magenta, BIST in red, unnamed synthesis
 scan check, SRAM slack, scan shift). E4 is `make signoff` in the worktree of run R5 (a clean checkout of
 a8b50d7, `make signoff` to the end) once moved to 8b3956e; every flow stage kept R5's database because its
 inputs were unchanged, and the ECO stage and sign-off ran anew. A `make signoff` from an empty build folder
-at 8b3956e has not been run. `runs/signoff.csv` was written by E4 with `--record`. The release run
-(`signoff run --release`) has not been made on E4, so release 1.0 (commit af78172, run R4, SIGNOFF FAIL on
-the slew limit) is still the last release. Two targets of the specification stay open: 0.931 words per cycle
+at 8b3956e has not been run. `runs/signoff.csv` was written by E4 with `--record`. `signoff run --release`
+on E4's build (worktree at 698b257) also gives SIGNOFF PASS, with 30 checks passed, the lock and the record
+among them (`runs/excerpts/e4_release.txt`). Because that build began from R5's flow databases and not
+empty, no new release is named; release 1.0 (commit af78172, run R4, SIGNOFF FAIL on the slew limit) is
+still the last release. Two targets of the specification stay open: 0.931 words per cycle
 for 64 planes in 5 ms (0.9203 measured), and CI at about 20 minutes (see Open).
 
 ## Targets and results
@@ -84,8 +86,8 @@ Open:
 - CI takes about 23 minutes against an aim of 20. Global placement is 11 to 12 of them, and runs mostly on
   one thread (timing-driven), so a trial with eight jobs in place of four took 1,467 s beside R5's global
   route and was not kept.
-- The release run (`signoff run --release`) has not been made on E4, and no `make signoff` of 8b3956e has
-  started from an empty build folder. The hand-off views and the block abstract in `doc/integration.rst`
+- No `make signoff` of 8b3956e has started from an empty build folder, so the passing release run on E4's
+  build names no release. The hand-off views and the block abstract in `doc/integration.rst`
   are E4's (`make handoff-views handoff-check handoff-check-bad` passed).
 - The line memory BIST mutant (`rtl/ccl_bist.sv:196`) survives in the mutant run. That no plane reads the
   all-ones words it leaves without masking them rests on argument alone.
