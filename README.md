@@ -59,7 +59,7 @@ Both SRAM macros have typical-only timing views, so every SRAM, power and IR-dro
 | four-state reset | no unknown control output after reset | passes on the synthesized netlist | E4 | 8b3956e | met |
 | sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS: 29 checks pass | E4 | 8b3956e | met |
 | protocol model | no error, each model under 5 minutes | no error; 200 s and 140 s | `make model` | 68e2bce | met |
-| CI | about 20 minutes, every step passing | 23 minutes (1,372 s), 8 of 8 steps passed | `.ci/run` | 27403b0 | open |
+| CI | about 20 minutes, every step passing | 8 of 8 steps passed in 23 minutes (1,372 s, CI run of 27403b0) and in 26 minutes (1,570 s, `.ci/run` with an empty home on this machine, 21eac8d) | `.ci/run` | 21eac8d | open |
 
 ## Closed and open
 
