@@ -114,6 +114,7 @@ module ccl_tb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) ring_period_ns = 5.0;
     ring_phase_ns = 0.37 + 0.61 * (seed % 7);
     #(ring_phase_ns * 1ns);
     forever begin
@@ -160,6 +161,8 @@ module ccl_tb;
   int expect_count = 0;
   int expect_index = 0;
   int expect_offset = 0;
+  logic capture_records = 0;
+  logic [128:0] records_captured [$];
 
   // core side tracking, counted since the last core reset
   longint cycle = 0;
@@ -280,6 +283,7 @@ module ccl_tb;
         void'(plane_stream_cycles.pop_front());
       end
     end
+    if (capture_records) records_captured.push_back(record);
     if (record_policy == POLICY_DISCARD) return;
     if (expect_index >= expect_count) begin
       fail($sformatf("unexpected record %0d after case %s: %s", expect_index, case_name, describe(record)));
@@ -873,6 +877,72 @@ module ccl_tb;
     end
   endtask
 
+  // geometry that the core uses against ACTIVE_*
+  // ACTIVE_* is read once COMMIT bit 0 is 0 and a plane is sent at what it shows. a word that must never
+  // reach the core (a replaced commit) is watched for in ACTIVE_HEIGHT_LOW while the node is busy.
+  int active_width = 0;
+  int active_height = 0;
+
+  task automatic do_core_geometry(input int width, input int height, input int never_low, input string what);
+    logic [7:0] value [0:2];
+    logic [7:0] commit_status;
+    int polls = 0;
+    forever begin
+      if (never_low >= 0) begin
+        ring_read(REG_ACTIVE_HEIGHT_LOW, value[1]);
+        if (value[1] == never_low[7:0])
+          fail($sformatf("%s: ACTIVE_HEIGHT_LOW reads %0d, a commit that was replaced", what, value[1]));
+      end
+      ring_read(REG_COMMIT, commit_status);
+      if (commit_status[0] == 1'b0) break;
+      polls++;
+      if (polls >= 40) begin
+        fail($sformatf("%s: COMMIT reads %h after %0d polls", what, commit_status, polls));
+        break;
+      end
+    end
+    ring_read(REG_ACTIVE_WIDTH, value[0]);
+    ring_read(REG_ACTIVE_HEIGHT_LOW, value[1]);
+    ring_read(REG_ACTIVE_HEIGHT_HIGH, value[2]);
+    active_width = value[0];
+    active_height = {value[2], value[1]};
+    if (active_width != width || active_height != height)
+      fail($sformatf("%s: ACTIVE_* reads %0d x %0d once COMMIT bit 0 is 0, expected %0d x %0d", what, active_width,
+        active_height, width, height));
+    if (active_width < 1 || active_width > 30 || active_height < 1 || active_height > 1080) return;
+    committed_height = active_height;
+    do_probe(active_width, active_height, 64 * active_width - 1, active_height - 1);
+  endtask
+
+  // frames sent back to back, each answer compared under its mask
+  logic [23:0] burst_frames [$];
+  logic [23:0] burst_wanted [$];
+  logic [23:0] burst_masks [$];
+
+  function automatic void burst_write(input logic [7:0] address, input logic [7:0] data);
+    burst_frames.push_back({8'h00, address, data});
+    burst_wanted.push_back({8'h40, address, data});
+    burst_masks.push_back(24'hFFFFFF);
+  endfunction
+
+  function automatic void burst_read(input logic [7:0] address, input logic [7:0] value, input logic [7:0] mask);
+    burst_frames.push_back({8'h80, address, 8'h00});
+    burst_wanted.push_back({8'hC0, address, value & mask});
+    burst_masks.push_back({16'hFFFF, mask});
+  endfunction
+
+  task automatic do_burst(input string what);
+    logic [23:0] answers [$];
+    ring_send_burst(burst_frames, answers);
+    foreach (burst_wanted[i])
+      if (i >= answers.size() || (answers[i] & burst_masks[i]) !== burst_wanted[i])
+        fail($sformatf("%s: frame %0d answered %h, expected %h under mask %h", what, i,
+          i < answers.size() ? answers[i] : 24'h0, burst_wanted[i], burst_masks[i]));
+    burst_frames.delete();
+    burst_wanted.delete();
+    burst_masks.delete();
+  endtask
+
   // sequence server
   // the simulator inlines every task at each call, so the longer steps run in this one process and are
   // reached through small requests, which keeps the compiled bench small
@@ -885,6 +955,9 @@ module ccl_tb;
   localparam int STEP_POLL = 6;
   localparam int STEP_PROBE = 7;
   localparam int STEP_BIST = 8;
+  localparam int STEP_CORE_GEOMETRY = 9;
+  localparam int STEP_BURST = 10;
+  localparam int STEP_WRITE = 11;
 
   int step_request = 0;
   int step_complete = 0;
@@ -905,6 +978,9 @@ module ccl_tb;
         STEP_POLL: do_poll(step_values[0][7:0], step_values[1][7:0], step_values[2][7:0], step_values[3], step_text);
         STEP_PROBE: do_probe(step_values[0], step_values[1], step_values[2], step_values[3]);
         STEP_BIST: do_bist(step_values[0], step_values[1]);
+        STEP_CORE_GEOMETRY: do_core_geometry(step_values[0], step_values[1], step_values[2], step_text);
+        STEP_BURST: do_burst(step_text);
+        STEP_WRITE: ring_write(step_values[0][7:0], step_values[1][7:0]);
         default: fail($sformatf("unknown step %0d", step_code));
       endcase
       step_complete = step_request;
@@ -955,6 +1031,18 @@ module ccl_tb;
 
   task automatic bist_run(input int traffic_delay, input int measure);
     step(STEP_BIST, traffic_delay, measure, 0, 0, "");
+  endtask
+
+  task automatic check_core_geometry(input int width, input int height, input int never_low, input string what);
+    step(STEP_CORE_GEOMETRY, width, height, never_low, 0, what);
+  endtask
+
+  task automatic send_burst(input string what);
+    step(STEP_BURST, 0, 0, 0, 0, what);
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [7:0] data);
+    step(STEP_WRITE, address, data, 0, 0, "");
   endtask
 
   // resets
@@ -1506,16 +1594,312 @@ module ccl_tb;
     run_cases('{"r6_early_tlast", "shape_u"});
   endtask
 
+  // one-pixel planes at (0, 0) without expectations, for planes whose geometry is open
+  task automatic offer_plane(input int width, input int height);
+    probe_width = width;
+    probe_height = height;
+    probe_x = 0;
+    probe_y = 0;
+    mask_probe = 1;
+    mask_request++;
+    wait (mask_complete == mask_request);
+  endtask
+
+  function automatic logic [128:0] origin_pixel_record(input int plane);
+    logic [128:0] record;
+    record = '0;
+    record[36:16] = 1;
+    record[119:112] = plane[7:0];
+    return record;
+  endfunction
+
+  function automatic logic [128:0] one_object_end_record(input int plane, input logic [3:0] flags);
+    logic [128:0] record;
+    record = '0;
+    record[128] = 1;
+    record[127] = 1;
+    record[11:0] = 1;
+    record[27:16] = 1;
+    record[36:33] = flags;
+    record[119:112] = plane[7:0];
+    return record;
+  endfunction
+
+  task automatic test_commit_overlap();
+    int ring_clocks;
+    int sent;
+    int width;
+    int height;
+    int offset;
+    int waited;
+    int first_plane;
+    int delay;
+    int new_after_old;
+    int old_planes;
+    int new_planes;
+    longint release_cycle;
+    longint ready_cycles;
+    longint start_offset;
+    longint latest_old;
+    longint earliest_new;
+    logic [3:0] old_flags [0:1];
+    logic [128:0] as_new [$];
+    logic [128:0] as_old [$];
+    logic matches_new;
+    logic matches_old;
+    string offsets;
+    ring_clocks = int'($ceil(ring_period_ns / period_ns));
+    ring_ready_percent = 100;
+    commit_geometry(3, 4);
+
+    // commits six ring cycles apart in one burst, so the later ones meet the transfer of the first
+    burst_write(REG_WIDTH, 8'd2);
+    burst_write(REG_HEIGHT_LOW, 8'd5);
+    burst_write(REG_COMMIT, 8'h01);
+    burst_write(REG_HEIGHT_LOW, 8'd6);
+    burst_write(REG_COMMIT, 8'h01);
+    burst_read(REG_COMMIT, 8'h00, 8'h02);
+    send_burst("commit during a transfer");
+    check_core_geometry(2, 6, -1, "commit during a transfer");
+
+    burst_write(REG_HEIGHT_LOW, 8'd7);
+    burst_write(REG_COMMIT, 8'h01);
+    burst_write(REG_HEIGHT_LOW, 8'd8);
+    burst_write(REG_COMMIT, 8'h01);
+    burst_write(REG_HEIGHT_LOW, 8'd9);
+    burst_write(REG_COMMIT, 8'h01);
+    send_burst("three commits in one burst");
+    check_core_geometry(2, 9, -1, "three commits in one burst");
+
+    burst_write(REG_WIDTH, 8'd3);
+    burst_write(REG_HEIGHT_LOW, 8'd10);
+    burst_write(REG_COMMIT, 8'h01);
+    burst_write(REG_HEIGHT_LOW, 8'd11);
+    burst_write(REG_COMMIT, 8'h01);
+    burst_write(REG_WIDTH, 8'd0);
+    burst_write(REG_COMMIT, 8'h01);
+    burst_read(REG_COMMIT, 8'h02, 8'h02);
+    burst_write(REG_WIDTH, 8'd3);
+    send_burst("rejected commit behind a valid one");
+    check_core_geometry(3, 11, -1, "rejected commit behind a valid one");
+    ring_poll(REG_COMMIT, 8'h03, 8'h02, "COMMIT after the rejected commit");
+
+    // a core held in reset takes no transfer, so the first commit stays in transfer and the others wait
+    core_reset_assert();
+    repeat (4) @(posedge clk);
+    burst_write(REG_WIDTH, 8'd2);
+    burst_write(REG_HEIGHT_LOW, 8'd12);
+    burst_write(REG_COMMIT, 8'h01);
+    burst_read(REG_COMMIT, 8'h01, 8'h03);
+    burst_write(REG_HEIGHT_LOW, 8'd13);
+    burst_write(REG_COMMIT, 8'h01);
+    burst_read(REG_COMMIT, 8'h01, 8'h03);
+    burst_write(REG_HEIGHT_LOW, 8'd14);
+    burst_write(REG_COMMIT, 8'h01);
+    burst_write(REG_WIDTH, 8'd0);
+    burst_write(REG_COMMIT, 8'h01);
+    burst_read(REG_COMMIT, 8'h03, 8'h03);
+    burst_write(REG_WIDTH, 8'd2);
+    burst_read(REG_ACTIVE_WIDTH, 8'd3, 8'hFF);
+    burst_read(REG_ACTIVE_HEIGHT_LOW, 8'd11, 8'hFF);
+    send_burst("commits while the core is in reset");
+    core_reset_release();
+    check_core_geometry(2, 14, 13, "commits while the core is in reset");
+    ring_poll(REG_COMMIT, 8'h03, 8'h02, "COMMIT after the core reset");
+    check_status("after commits during a core reset");
+
+    // core reset asserted at each ring cycle of a transfer
+    for (int step_index = 0; step_index < 10; step_index++) begin
+      width = (step_index % 2 == 0) ? 3 : 2;
+      height = (step_index % 2 == 0) ? 5 : 7;
+      burst_write(REG_WIDTH, width[7:0]);
+      burst_write(REG_HEIGHT_LOW, height[7:0]);
+      send_burst("shadow geometry");
+      sent = ring_bytes_sent;
+      fork
+        write_register(REG_COMMIT, 8'h01);
+        begin
+          wait (ring_bytes_sent >= sent + 3);
+          repeat (step_index * ring_clocks) @(posedge clk);
+          core_reset_assert();
+          repeat (2) @(posedge clk);
+          core_reset_release();
+        end
+      join
+      check_core_geometry(width, height, -1, $sformatf("core reset %0d cycles after COMMIT", step_index * ring_clocks));
+    end
+    check_status("after core resets during transfers");
+
+    // commits around the core's geometry request, from 12 ring cycles before ready rises to 2 after
+    core_reset_assert();
+    repeat (2) @(posedge clk);
+    core_reset_release();
+    waited = 0;
+    while (s_mask_tready !== 1'b1 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 5000) fail("s_mask_tready still low 5,000 cycles after a core reset");
+    ready_cycles = waited;
+    offsets = "";
+    for (int step_index = 0; step_index < 8; step_index++) begin
+      width = (step_index % 2 == 0) ? 3 : 2;
+      height = (step_index % 2 == 0) ? 5 : 7;
+      offset = ready_cycles - (12 - 2 * step_index) * ring_clocks - 3 * ring_clocks;
+      burst_write(REG_WIDTH, width[7:0]);
+      burst_write(REG_HEIGHT_LOW, height[7:0]);
+      send_burst("shadow geometry");
+      core_reset_assert();
+      repeat (2) @(posedge clk);
+      core_reset_release();
+      release_cycle = cycle;
+      while (cycle < release_cycle + offset) @(posedge clk);
+      write_register(REG_COMMIT, 8'h01);
+      offsets = {offsets, $sformatf(" %0d", ring_byte_cycle - release_cycle)};
+      check_core_geometry(width, height, -1, $sformatf("COMMIT %0d cycles after a core reset",
+        ring_byte_cycle - release_cycle));
+    end
+    $display("core ready %0d cycles after release, COMMIT written%s cycles after release", ready_cycles, offsets);
+    check_status("after commits against the geometry request");
+
+    // TUSER offered one cycle later on each pass from one ring cycle after the COMMIT byte, until the new
+    // geometry is seen four times after the old
+    commit_geometry(2, 2);
+    capture_records = 1;
+    new_after_old = 0;
+    old_planes = 0;
+    new_planes = 0;
+    latest_old = -1;
+    earliest_new = -1;
+    for (delay = ring_clocks; delay <= 14 * ring_clocks && new_after_old < 4; delay++) begin
+      if (old_planes == 0 && delay > 4 * ring_clocks) break;
+      width = ((delay - ring_clocks) % 2 == 0) ? 1 : 2;
+      height = ((delay - ring_clocks) % 2 == 0) ? 3 : 2;
+      burst_write(REG_WIDTH, width[7:0]);
+      burst_write(REG_HEIGHT_LOW, height[7:0]);
+      send_burst("shadow geometry");
+      record_policy = POLICY_DISCARD;
+      records_captured.delete();
+      first_plane = planes_started;
+      sent = ring_bytes_sent;
+      fork
+        write_register(REG_COMMIT, 8'h01);
+        begin
+          wait (ring_bytes_sent >= sent + 3);
+          repeat (delay) @(posedge clk);
+          offer_plane(width, height);
+        end
+      join
+      start_offset = plane_start_cycle - ring_byte_cycle;
+
+      // the second plane starts once the transfer has completed, and closes the first under the old height
+      ring_poll(REG_COMMIT, 8'h01, 8'h00, "transfer before the second plane");
+      offer_plane(width, height);
+      waited = 0;
+      while (records_captured.size() < 4 && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      // under the old 2 x 2 the 1 x 3 plane has short lines and leaves a beat dropped before the next plane.
+      // under the old 1 x 3 the 2 x 2 plane has long lines and is closed by the next TUSER.
+      old_flags = (width == 1) ? '{4'b0010, 4'b1000} : '{4'b0101, 4'b0000};
+      as_new = '{origin_pixel_record(first_plane), one_object_end_record(first_plane, 4'b0000),
+        origin_pixel_record(first_plane + 1), one_object_end_record(first_plane + 1, 4'b0000)};
+      as_old = '{origin_pixel_record(first_plane), one_object_end_record(first_plane, old_flags[0]),
+        origin_pixel_record(first_plane + 1), one_object_end_record(first_plane + 1, old_flags[1])};
+      matches_new = records_captured.size() == 4;
+      matches_old = records_captured.size() == 4;
+      foreach (records_captured[i]) begin
+        if (i < 4 && records_captured[i] !== as_new[i]) matches_new = 0;
+        if (i < 4 && records_captured[i] !== as_old[i]) matches_old = 0;
+      end
+      if (matches_new) begin
+        new_planes++;
+        if (old_planes != 0) new_after_old++;
+        if (earliest_new < 0 || start_offset < earliest_new) earliest_new = start_offset;
+      end else if (matches_old) begin
+        old_planes++;
+        new_after_old = 0;
+        if (start_offset > latest_old) latest_old = start_offset;
+      end else begin
+        foreach (records_captured[i]) $display("  received %s", describe(records_captured[i]));
+        fail($sformatf("%0d x %0d plane started %0d cycles after COMMIT matches neither the old nor the new geometry",
+          width, height, start_offset));
+      end
+    end
+    capture_records = 0;
+    $display("plane start against a transfer: %0d planes at the old geometry (TUSER up to %0d cycles after the COMMIT byte), %0d at the new (from %0d cycles)",
+      old_planes, latest_old, new_planes, earliest_new);
+    if (old_planes == 0 || new_planes == 0)
+      fail($sformatf("plane start sweep saw %0d planes at the old and %0d at the new geometry, so it missed the transfer",
+        old_planes, new_planes));
+    check_status("after commit_overlap");
+  endtask
+
+  // a run may name several tests, separated by commas
+  string test_list [$];
+
+  function automatic void split_tests(input string names);
+    int start = 0;
+    test_list.delete();
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names.getc(i) == ",") begin
+        test_list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   // watchdog
   initial begin
     longint limit_cycles;
+    real slowdown;
     string name;
     if (!$value$plusargs("test=%s", name)) name = "directed";
-    limit_cycles = (name == "workload") ? 600000 : (name == "ring_reset") ? 400000 : 200000;
+    if (!$value$plusargs("ring_period_ns=%f", slowdown)) slowdown = 5.0;
+    slowdown = (slowdown > 5.0) ? slowdown / 5.0 : 1.0;
+    split_tests(name);
+    limit_cycles = 0;
+    foreach (test_list[i])
+      limit_cycles += (test_list[i] == "workload") ? 600000 : (test_list[i] == "ring_reset") ? 400000 : 200000;
+    limit_cycles = longint'(limit_cycles * slowdown);
     #(limit_cycles * period_ns * 1ns);
     fail($sformatf("watchdog: test %s still running after %0d cycles", name, limit_cycles));
     $finish;
   end
+
+  // ring released first, then the core
+  task automatic start_block();
+    repeat (8) @(posedge ring_clk);
+    #(1.1ns);
+    ring_rst_n = 1;
+    repeat (20) @(posedge clk);
+    #(period_ns * 0.3ns);
+    rst_n = 1;
+    step(STEP_POLL, REG_STATUS, 8'h01, 8'h01, 400, "core ready after reset");
+  endtask
+
+  // both resets between the tests of one run, with the traffic settings back at their defaults
+  task automatic restart_block();
+    gap_percent = 0;
+    gap_max = 4;
+    desc_ready_percent = 100;
+    desc_stall_percent = 0;
+    desc_stall_max = 0;
+    ring_ready_percent = 100;
+    report_resolve = 0;
+    resolve_per_label = 0;
+    repeat (500) @(posedge clk);
+    if (expect_index != expect_count)
+      fail($sformatf("case %s ended with %0d of %0d records", case_name, expect_index, expect_count));
+    ring_reset_assert();
+    core_reset_assert();
+    committed_height = DEFAULT_HEIGHT;
+    record_policy = POLICY_CHECK;
+    expect_index = 0;
+    expect_count = 0;
+    start_block();
+  endtask
 
   // main sequence
   initial begin
@@ -1525,29 +1909,31 @@ module ccl_tb;
     desc_random = 32'h85EBCA6B ^ (seed * 3);
     ring_random = 32'hC2B2AE35 ^ (seed * 7);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    split_tests(test_name);
+    start_block();
+    if (ring_period_ns != 5.0)
+      $display("ring period %0.3f ns, %0.2f core clock periods", ring_period_ns, ring_period_ns / period_ns);
+    if (ring_period_ns < 3.0 * period_ns || ring_period_ns > 10.0 * period_ns)
+      fail($sformatf("ring period %0.3f ns is outside 3 to 10 core clock periods", ring_period_ns));
 
-    repeat (8) @(posedge ring_clk);
-    #(1.1ns);
-    ring_rst_n = 1;
-    repeat (20) @(posedge clk);
-    #(period_ns * 0.3ns);
-    rst_n = 1;
-    step(STEP_POLL, REG_STATUS, 8'h01, 8'h01, 400, "core ready after reset");
-
-    case (test_name)
-      "directed": test_directed();
-      "workload": test_workload();
-      "bist": test_bist();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "geometry": test_geometry();
-      "errors": test_errors();
-      "overflow": test_overflow();
-      "fences": test_fences();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[index]) begin
+      if (index > 0) restart_block();
+      case (test_list[index])
+        "directed": test_directed();
+        "workload": test_workload();
+        "bist": test_bist();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "geometry": test_geometry();
+        "errors": test_errors();
+        "overflow": test_overflow();
+        "fences": test_fences();
+        "backpressure": test_backpressure();
+        "registers": test_registers();
+        "commit_overlap": test_commit_overlap();
+        default: fail($sformatf("unknown test %s", test_list[index]));
+      endcase
+    end
 
     gap_percent = 0;
     desc_ready_percent = 100;
