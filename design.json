@@ -77,13 +77,13 @@
       "+test=bist",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=geometry",
-      "+test=errors",
-      "+test=overflow",
+      "+test=registers,geometry,commit_overlap",
+      "+test=errors,overflow",
       "+test=fences",
       "+test=backpressure",
-      "+test=registers",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=registers,commit_overlap +ring_period_ns=3.478",
+      "+test=registers,commit_overlap +ring_period_ns=11.108"
     ],
     "timescale": "1ns/1ps"
   },
