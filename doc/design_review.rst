@@ -9,9 +9,10 @@ counterexamples that the Murphi models gave for other choices while the label ta
 Each fix is part of the specification (``doc/specification.rst``) and the interface description
 (``doc/interface.rst``).
 
-The covering runs are the twelve runs of the self-checking testbench (``+test=directed``, ``workload``,
+The covering runs are the tests of the self-checking testbench (``+test=directed``, ``workload``,
 ``bist``, ``core_reset``, ``ring_reset``, ``geometry``, ``errors``, ``overflow``, ``fences``,
-``backpressure``, ``registers``, and ``backpressure`` with ``+seed=2``) on the cases under ``tests/cases``,
+``backpressure``, ``registers``, ``commit_overlap``, and ``backpressure`` with ``+seed=2``), run in the
+twelve runs of ``design.json``, on the cases under ``tests/cases``,
 ``make model`` for the Murphi models, ``make model-test`` for the reference model, the floorplan check
 ``scripts/check_floorplan.tcl`` and the sign-off checks of the physical flow. Each run reports its own pass
 or fail.

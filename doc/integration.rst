@@ -103,7 +103,11 @@ core reset the status crossing waits 31 ``clk`` cycles, which must outlast three
 ring reset drops the geometry request without a handshake, and the held word can change one ``ring_clk``
 cycle later, which must outlast three ``clk`` cycles. The ``ring_clk`` period must therefore lie between 3
 and 10 ``clk`` periods (about 89 to 297 MHz with ``clk`` at 891 MHz). The nominal ratio is 4.46. The
-testbench runs at the nominal clocks only.
+testbench sets the ``ring_clk`` period with ``+ring_period_ns`` (5.0 ns by default) and fails outside
+this range. Two of its runs repeat ``registers`` and ``commit_overlap`` at 3.478 ns and 11.108 ns (3.1
+and 9.9 ``clk`` periods), which covers commits, status reads and core resets during and around geometry
+transfers at both ends. All other runs, ``core_reset`` and ``ring_reset`` included, use the nominal
+clocks.
 
 In ``shift`` both clocks run at 100 MHz. Chain 15 holds all ``ring_clk`` flops and no chain mixes the two
 clocks, so the phase between them does not matter for shifting. The shift simulation drives both clocks
@@ -422,5 +426,6 @@ there.
   test or proved equivalent at the ports.
 * Icarus does not compile the RTL as written, so the four-state reset run is made on the synthesized
   netlist.
-* No bench run varies the clock ratio, and several overlapping requests at the ring registers have no
-  bench run of their own (Mafikeng-CCL interface, section Concurrent requests).
+* Only ``registers`` and ``commit_overlap`` run at the ends of the clock ratio. Overlapping requests
+  around BIST and status refreshes, and a commit just after a ring reset, still have no bench run of their
+  own (Mafikeng-CCL interface, section Concurrent requests).

@@ -425,7 +425,10 @@ Concurrent requests
 The table lists every place where two requests can meet on one register, one resource or one cycle, with
 the outcome or the statement that the order is free. Each outcome follows from the RTL. The last column
 names the testbench runs (``+test=`` of the self-checking testbench) whose checks cover the case, or says
-that none does.
+that none does. ``commit_overlap`` runs at the nominal clocks and with the ``ring_clk`` period at 3.1 and
+9.9 ``clk`` periods. Where it checks the geometry of the core, it waits until COMMIT bit 0 reads 0, reads
+ACTIVE_* and requires the expected commit there, and then sends a one-pixel plane at that geometry with
+the pixel in its last column and line, whose records must match.
 
 .. list-table::
    :header-rows: 1
@@ -447,27 +450,40 @@ that none does.
      - Order free. The plane uses the old or the new geometry, never a mix, because width and height are
        taken at one ``clk`` edge. A plane whose TUSER beat is accepted after ACTIVE_* reads back the new
        values uses them.
-     - None aims at that cycle. ``geometry`` and ``registers`` start each plane after ACTIVE_* reads back.
+     - ``commit_overlap`` (TUSER offered one ``clk`` cycle later on each pass, from one ring cycle after the
+       COMMIT byte until the new geometry has been seen four times after the old. The records of the plane
+       and of the plane after it must match the old or the new geometry, and the sweep fails unless it sees
+       both.) ``geometry`` and ``registers`` start each plane after ACTIVE_* reads back.
    * - COMMIT written while a transfer is in progress
      - The word is captured at the write and waits (COMMIT bit 0 stays 1). It is sent when the transfer
        has completed and its acknowledge has fallen.
-     - None. The bench commits only when COMMIT bit 0 reads 0.
+     - ``commit_overlap`` (a second commit six ring cycles after the first in one burst, and commits
+       written while the core is held in reset, where COMMIT reads 0x01 after the first. The core ends
+       with the second or last commit.)
    * - COMMIT written while another commit waits
      - The new word replaces the waiting one. If the node starts sending the waiting word in the cycle of
        the write, both are sent in order. The core ends with the last accepted commit.
-     - None
+     - ``commit_overlap`` (three commits six ring cycles apart in one burst, and a third commit written
+       during a core reset while the second waits. The core ends with the third, and ACTIVE_* is polled
+       until COMMIT bit 0 reads 0 and must never show the replaced word.)
    * - Rejected COMMIT while a valid commit waits
      - COMMIT bit 1 is set, and the waiting commit is still sent.
-     - None. Rejection alone: ``geometry`` (width 0 and 31, height 0 and 1081), ``registers``
-       (height 1081).
+     - ``commit_overlap`` (width 0 committed behind a valid commit in one burst, and during a core
+       reset while a commit waits, where COMMIT reads 0x03. The waiting commit reaches ACTIVE_* and the
+       core, and COMMIT then reads 0x02.) Rejection alone: ``geometry`` (width 0 and 31, height 0 and
+       1081), ``registers`` (height 1081).
    * - COMMIT and the core's geometry request after a core reset
      - One transfer carries the commit and answers the request.
-     - None
+     - ``commit_overlap`` (COMMIT written during the reset, and at eight times from 12 ring cycles before
+       ``s_mask_tready`` rises to 2 after. The core ends with the commit.) The number of transfers cannot
+       be seen at the ports and is not checked.
    * - Core reset during a geometry transfer
      - If the node still holds the transfer, the core takes the word after its reset. The core's request
        may then bring a second transfer of ACTIVE_* (or of a waiting commit). The core ends with the
        geometry that ACTIVE_* shows once COMMIT bit 0 reads 0.
-     - None. ``core_reset`` resets the core only after transfers have completed.
+     - ``commit_overlap`` (core reset asserted 0 to 9 steps after the COMMIT byte, each step one ring
+       cycle rounded up to whole ``clk`` cycles. ACTIVE_* must show the commit, and the core must use
+       it.) ``core_reset`` resets the core only after transfers have completed.
    * - Ring reset during a geometry transfer, or with a commit waiting
      - Order free. The core either takes the held word or does not see the transfer, and the word is
        never torn. A waiting commit is dropped. The default geometry follows in both cases.
@@ -568,4 +584,5 @@ that none does.
      - ``backpressure``, ``bist``
    * - Both resets together
      - The core waits for the default geometry.
-     - Every run starts this way, with the ring released first. None asserts both in mid-traffic.
+     - Every run starts this way, with the ring released first, and a run of several tests resets both
+       again between them while the block is idle. None asserts both in mid-traffic.
