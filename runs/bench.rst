@@ -427,3 +427,100 @@ Bit 3 of ``line_op`` is its data bit, the March C- background of the line memory
 Not run: the inverted modes of the compare operands, and the PEs other than 0, 20 and 31, whose middle PEs
 see the same window as PE 20. The mutants were applied through plusargs in a simulation copy, not through
 the sign-off mutant run, except where noted above.
+
+Overlapping commits and the clock ratio
+---------------------------------------
+
+Six rows of the interface's table of concurrent requests had no run, and every run used the nominal clocks.
+The bench now has the test ``commit_overlap`` for those rows, a plusarg ``+ring_period_ns`` for the
+``ring_clk`` period (5.0 ns unless given, so the earlier runs keep their clocks), and ``+test=`` lists of
+several tests, between which both domains are reset while the block is idle. Signoff allows twelve runs, so
+``registers``, ``geometry`` and ``commit_overlap`` share one run and ``errors`` and ``overflow`` another.
+The two runs that this frees repeat ``registers`` and ``commit_overlap`` at ``ring_clk`` periods of
+3.478 ns and 11.108 ns, which are 3.1 and 9.9 ``clk`` periods, just inside the range of 3 to 10 that the
+integration notes give. The bench fails a run whose ring period lies outside that range.
+
+Each part of ``commit_overlap`` ends by waiting for COMMIT bit 0 to read 0, reading ACTIVE_*, which must
+hold the commit that the interface names, and sending a one-pixel plane at the geometry read, with the
+pixel in the last column and line. The plane's records must match, so a core that kept another width or
+height fails.
+
+====================================== ========================================================= ===============================
+Part                                   What is driven                                            Checked
+====================================== ========================================================= ===============================
+Commit during a transfer               Two commits six ring cycles apart in one burst            Core ends with the second
+Commit while a commit waits            Three commits six ring cycles apart in one burst          Core ends with the third
+Rejected commit behind a valid one     Width 0 committed right after a valid commit              COMMIT bit 1, the valid commit
+                                                                                                 is still sent
+Commits held by a core reset           With ``rst_n`` low, commits of heights 12, 13 and 14 and  COMMIT reads 0x01, 0x01, 0x03,
+                                       a rejected one. The first cannot complete, the second     ACTIVE_* unchanged during the
+                                       waits and is replaced by the third                        reset, never 13 after it, then
+                                                                                                 14, and COMMIT reads 0x02
+Core reset during a transfer           ``rst_n`` asserted 0 to 9 steps of one ring cycle         Core ends with the commit
+                                       (rounded up to whole ``clk`` cycles) after the COMMIT
+                                       byte, held for four rising edges
+Commit against the geometry request    COMMIT written at eight times from 12 ring cycles before  Core ends with the commit
+                                       ``s_mask_tready`` rises after a core reset to 2 after
+Plane start against a transfer         TUSER one ``clk`` cycle later on each pass, from one      Records match the old or the
+                                       ring cycle after the COMMIT byte, alternating 1 x 3 and   new geometry, never a mix, and
+                                       2 x 2 until the new geometry is seen four times after     both are seen
+                                       the old
+====================================== ========================================================= ===============================
+
+The plane start sweep follows each plane with a second one that starts after COMMIT bit 0 reads 0. Under
+the old 2 x 2 a 1 x 3 plane has short lines and leaves one beat that is dropped and flagged on the next
+plane, and under the old 1 x 3 a 2 x 2 plane has long lines and is closed by the next TUSER. A mix of old
+and new width and height gives other flags, so all four outcomes differ in the two end-of-plane records.
+``check_status`` follows the core resets, so the status crossing is read after every group of them.
+
+``signoff run signoff/ccl.toml --only design,bench`` on the bench of this section passed, with the figures
+unchanged (``bench_words_per_cycle`` 0.9203, ``bench_bist_cycles`` 2,884). The runs that were not changed
+took the same number of cycles as before. Processor time is from that run, on a loaded machine.
+
+============================================================ ========= =========== ==============
+Run                                                          Simulated ``clk``     Processor time
+                                                                       cycles
+============================================================ ========= =========== ==============
+``+test=registers,geometry,commit_overlap``                  37 us     32,668      14.8 s
+``+test=errors,overflow``                                    54 us     47,944      23.7 s
+``+test=registers,commit_overlap +ring_period_ns=3.478``     20 us     17,504      8.7 s
+``+test=registers,commit_overlap +ring_period_ns=11.108``    39 us     34,878      16.7 s
+All twelve runs                                              1,012 us              422 s
+============================================================ ========= =========== ==============
+
+The three runs of ``commit_overlap`` printed::
+
+    ring period 3.478 ns, 3.10 core clock periods
+    core ready 261 cycles after release, COMMIT written 212 218 228 234 243 252 259 268 cycles after release
+    plane start against a transfer: 2 planes at the old geometry (TUSER up to 7 cycles after the COMMIT byte), 4 at the new (from 8 cycles)
+
+    core ready 261 cycles after release, COMMIT written 200 209 218 231 240 249 258 272 cycles after release
+    plane start against a transfer: 2 planes at the old geometry (TUSER up to 9 cycles after the COMMIT byte), 4 at the new (from 11 cycles)
+
+    ring period 11.108 ns, 9.90 core clock periods
+    core ready 261 cycles after release, COMMIT written 143 164 183 203 223 243 262 282 cycles after release
+    plane start against a transfer: 6 planes at the old geometry (TUSER up to 21 cycles after the COMMIT byte), 4 at the new (from 22 cycles)
+
+The design passed every new check. The geometry changed between TUSER offsets one cycle apart at both ends
+of the ratio, so planes were started in the cycle in which the core took the transfer or next to it. In a
+copy of the bench with a wrong expectation each new check failed, for example::
+
+    BENCH FAIL cycle 1795: commits while the core is in reset: ACTIVE_HEIGHT_LOW reads 14, a commit that was replaced
+    BENCH FAIL cycle 11387: 1 x 3 plane started 8 cycles after COMMIT matches neither the old nor the new geometry
+    BENCH FAIL cycle 11229: plane start sweep saw 0 planes at the old and 0 at the new geometry, so it missed the transfer
+    BENCH FAIL cycle 338: ring period 3.300 ns is outside 3 to 10 core clock periods
+
+The wrong expectations were the first or middle commit of a burst instead of the last, the replaced commit
+instead of the third after the core reset, COMMIT read as 0x00 instead of 0x01 or 0x02, the geometry before
+the commit in the core reset and request sweeps, a plane one beat wider than ACTIVE_*, a wrong flag for
+the old geometry, a sweep started after the transfer, a record still expected at the reset between two
+tests, and a ring period of 2.94 ``clk`` periods. ``core_reset`` and ``ring_reset`` were also run by hand
+at both ring periods and passed (22 to 27 s and 77 to 81 s of processor time). They are not in
+``design.json``, because no run is free and ``ring_reset`` alone takes longer than all the runs together
+should.
+
+Not checked: the bench cannot see the crossing, so whether a burst's second commit met the first transfer,
+or a commit met the core's request, is not known for any one pass. The sweeps place them across the span
+in which they can meet. That one transfer carries both the commit and the answer to the request is not
+checked, and neither is the case in which the node starts sending a waiting word in the cycle of the next
+write. ``geometry``, ``core_reset`` and ``ring_reset`` run at the nominal clocks only.
