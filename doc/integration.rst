@@ -9,10 +9,11 @@ two resets and one supply pair from the SoC. What the block does at its ports an
 Mafikeng-CCL interface description. The figures that depend on the layout are collected under Block
 abstract.
 
-``make signoff`` of commit 8b3956e gives SIGNOFF PASS (run E4). The figures of the block abstract come
-from E4's sign-off run and from the hand-off views written from its signed-off database. The release run
-on E4's build also gives SIGNOFF PASS, but that build began from an earlier run's flow databases, so no
-release is named; the last release is still 1.0 (commit af78172, run R4), which is not signed off. Figures elsewhere name their run.
+Release 1.1 is commit a098da5. Its ``make signoff`` from an empty build folder (run R6) and the release
+run on that build give SIGNOFF PASS. R6's databases equal those of run E4 bit for bit, so the figures of
+the block abstract, which come from E4's sign-off run and from the hand-off views written from its
+database, are also R6's. The hand-off views written from R6 pass the hand-off check. Figures elsewhere
+name their run.
 
 Deliverables
 ------------
@@ -413,9 +414,8 @@ from the placement of the RTL being built.
 Open items
 ----------
 
-The following items are open. The block abstract above gives the figures of run E4 (commit 8b3956e),
-which is signed off; release 1.0 (commit af78172, run R4) is not, since 60 pins exceeded the slew limit
-there.
+The following items are open. The block abstract above gives the figures of runs E4 and R6, and release
+1.1 (commit a098da5, run R6) is signed off.
 
 * The sustained throughput of 0.9203 words per cycle meets the acceptance bar of 0.9 but not the 0.931 that
   64 planes in 5 ms need. Words wait for fold credits and, in bursts of pairs, for merge credits.

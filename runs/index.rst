@@ -31,6 +31,7 @@ R4    e376270    sign-off        +20.7 ps   0          +1.0 ps    0        0    
 E3    e376270    sign-off (ECO)  +2.1 ps    0          +1.1 ps    0        0     12,413 um2   closure_run.rst
 R5    e376270    sign-off        -5.4 ps    -5.4 ps    +2.5 ps    0        0     12,435 um2   slew_closure.rst
 E4    e376270    sign-off (ECO)  +20.2 ps   0          +2.5 ps    0        0     12,435 um2   slew_closure.rst
+R6    e376270    sign-off (ECO)  +20.2 ps   0          +2.5 ps    0        0     12,435 um2   clean_run.rst
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 
 The bench figures come from ``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants`` and
@@ -49,6 +50,9 @@ database, read by sign-off; it misses the slew limit at the fast corner only.
 R5 is ``make signoff`` in a clean checkout of a8b50d7, whose flow repairs slew and capacitance with margins;
 it meets the slew limit and misses setup by 5.4 ps on one endpoint. E4 is ``make signoff`` of 8b3956e on R5's flow
 databases, with the ECO stage in it, and gives SIGNOFF PASS.
+
+R6 is ``make signoff`` from an empty build folder of a098da5 (release 1.1). Every database equals R5's, and
+the ECO stage's equals E4's, so its figures are E4's.
 
 The hand-off views written from R3's final database, the faults found in them and the check that holds
 them are recorded in ``handoff_views.rst``.

@@ -8,60 +8,62 @@ reached over an 8-bit daisy-chained register ring on its own clock. The block is
 891 MHz with 14 SRAM macros (8 label table banks of 256 x 128, 6 line memory macros of 64 x 64), memory
 BIST and full scan.
 
-![Routed layout, run E4](doc/images/ccl_routed.png)
+![Routed layout, run R6](doc/images/ccl_routed.png)
 
-The picture is the routed database of run E4 (commit 8b3956e), drawn by `scripts/layout_picture.py`: line
+The picture is the routed database of run R6 (commit a098da5), drawn by `scripts/layout_picture.py`: line
 memory along the north edge, label table banks along the south edge, front end in blue, back end in green,
 ingress in orange, ring and crossings in magenta, BIST in red, unnamed synthesis cells in white.
 
-**`make signoff` of commit 8b3956e gives SIGNOFF PASS** (run E4, `runs/slew_closure.rst`): 29 checks pass in
-`func`, `shift` and `bist` at SS, TT and FF, and the project's own checks pass (four-state run, floorplan and
-scan check, SRAM slack, scan shift). E4 is `make signoff` in the worktree of run R5 (a clean checkout of
-a8b50d7, `make signoff` to the end) once moved to 8b3956e; every flow stage kept R5's database because its
-inputs were unchanged, and the ECO stage and sign-off ran anew. A `make signoff` from an empty build folder
-at 8b3956e has not been run. `runs/signoff.csv` was written by E4 with `--record`. `signoff run --release`
-on E4's build (worktree at 698b257) also gives SIGNOFF PASS, with 30 checks passed, the lock and the record
-among them (`runs/excerpts/e4_release.txt`). Because that build began from R5's flow databases and not
-empty, no new release is named; release 1.0 (commit af78172, run R4, SIGNOFF FAIL on the slew limit) is
-still the last release. Two targets of the specification stay open: 0.931 words per cycle
-for 64 planes in 5 ms (0.9203 measured), and CI at about 20 minutes (see Open).
+**Release 1.1 is commit a098da5, and it is signed off.** `make signoff` of a098da5 from an empty build
+folder (run R6, `runs/clean_run.rst`, 270 minutes) gives SIGNOFF PASS: 29 checks pass in `func`, `shift`
+and `bist` at SS, TT and FF, and the project's own checks pass (four-state run, floorplan and scan check,
+SRAM slack, scan shift). `signoff run --release` on R6's build gives SIGNOFF PASS with 30 checks, the lock
+and the record among them (`runs/excerpts/r6_release.txt`). R6's databases equal those of runs R5 and E4
+bit for bit, so its figures are E4's. Two targets of the specification stay open: 0.931 words per cycle
+for 64 planes in 5 ms (0.9203 measured), and CI at about 20 minutes (see Open). Commits after a098da5
+change only the testbench, `design.json` and documents (see Closed and open).
 
 ## Targets and results
 
-E4 is `make signoff SIGNOFF_FLAGS="--record -j 12"` of commit 8b3956e on run R5's flow databases
-(`runs/slew_closure.rst`). Its figures marked "extracted" come from that `signoff run` on the ECO stage's
-layout at the slow, typical and fast corners; `runs/excerpts/e4_signoff.txt` is an excerpt of its report.
+R6 is `make signoff SIGNOFF_FLAGS="--record -j 12"` of commit a098da5 from an empty build folder
+(`runs/clean_run.rst`). Its figures marked "extracted" come from that `signoff run` on the ECO stage's
+layout at the slow, typical and fast corners; `runs/excerpts/r6_signoff.txt` is an excerpt of its report.
 Both SRAM macros have typical-only timing views, so every SRAM, power and IR-drop figure is an estimate.
-"bench" is the bench, coverage and mutant run inside E4's sign-off.
+"bench" is the bench, coverage and mutant run inside R6's sign-off.
 
 | target | specification | measured | run | commit | state |
 |---|---|---|---|---|---|
-| core clock | 891 MHz (1,122 ps), every mode, slow corner | setup +20.2 ps in func and bist at SS, +6,696.7 ps in shift, extracted | E4 | 8b3956e | met |
-| hold | every mode and corner | +2.5 ps at FF, +9.4 ps at TT, +20.4 ps at SS, extracted | E4 | 8b3956e | met |
-| SRAM paths | 30 ps setup with collars | 50.9 ps or more on every read and write (`make sram-slack`, extracted, typical-only views) | E4 | 8b3956e | met |
-| slew and capacitance | Liberty limits | pass at every corner in every mode; clock slew 34.8 ps | E4 | 8b3956e | met |
-| port buffers | a buffer at each switching port | passes | E4 | 8b3956e | met |
-| port registers | within 5% of the period of the mean clock arrival | port skew 13.1 ps against 56.1 ps; clocks check passes in every mode and corner | E4 | 8b3956e | met |
-| ring clock | 200 MHz, asynchronous | setup met; crossings pass | E4 | 8b3956e | met |
-| scan shift | 100 MHz | shift mode met, extracted; shift simulation passes on all 16 chains of the routed netlist, resets included | E4 | 8b3956e | met |
-| scan chains | 16 chains of at most 700 flops, `ring_clk` apart | 16 chains, the longest 690 (10,525 scan cells) | E4 | 8b3956e | met |
-| full scan | every flop, collars included | 10,521 scan flops and the 4 reset synchronizer flops behind scan multiplexers | E4 | 8b3956e | met |
-| sustained throughput | 0.9 words per cycle | 0.9203 (`FIGURE words_per_cycle`) | E4 | 8b3956e | met |
-| 64 planes in 5 ms | 0.931 words per cycle | 0.9203 | E4 | 8b3956e | open |
-| March C- on all 14 macros | at most 4,000 cycles, pass/fail per macro | 2,884 cycles, 14 pass bits read | E4 | 8b3956e | met |
-| size | about 50,000 cells planned (ceiling 100,000 in the limits) | 93,987 synthesized, 10,525 flops | E4 | 8b3956e | within the ceiling, over the plan (the specification gives the size as built) |
-| SLVT share | at most 35% of cells | 13.3% of 105,788 cells, routed | E4 | 8b3956e | met |
-| utilization | 54%, rectangle near 2:1 | 53.0% (cells 12,619 um2, macros 12,640 um2), core 308.88 x 154.44 um (2:1) | E4 | 8b3956e | met |
-| die area (goal) | at most 52,200 um2 | 49,724 um2 (313.20 x 158.76 um) | E4 | 8b3956e | met |
-| signals | M1 to M7 | routed with no router violation; routing, DRC deck and LVS by connectivity pass | E4 | 8b3956e | met |
-| static IR drop | 3% per rail | 1.714% (12.0 mV) at 136.2 mW (workload, typical corner, estimate) | E4 | 8b3956e | met |
-| bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.52% lines, 99.00% branches; 28 of 30 and 19 of 20 | E4 | 8b3956e | met |
-| four-state reset | no unknown control output after reset | passes on the synthesized netlist | E4 | 8b3956e | met |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS: 29 checks pass | E4 | 8b3956e | met |
+| core clock | 891 MHz (1,122 ps), every mode, slow corner | setup +20.2 ps in func and bist at SS, +6,696.7 ps in shift, extracted | R6 | a098da5 | met |
+| hold | every mode and corner | +2.5 ps at FF, +9.4 ps at TT, +20.4 ps at SS, extracted | R6 | a098da5 | met |
+| SRAM paths | 30 ps setup with collars | 50.9 ps or more on every read and write (`make sram-slack`, extracted, typical-only views) | R6 | a098da5 | met |
+| slew and capacitance | Liberty limits | pass at every corner in every mode; clock slew 34.8 ps | R6 | a098da5 | met |
+| port buffers | a buffer at each switching port | passes | R6 | a098da5 | met |
+| port registers | within 5% of the period of the mean clock arrival | port skew 13.1 ps against 56.1 ps; clocks check passes in every mode and corner | R6 | a098da5 | met |
+| ring clock | 200 MHz, asynchronous | setup met; crossings pass | R6 | a098da5 | met |
+| scan shift | 100 MHz | shift mode met, extracted; shift simulation passes on all 16 chains of the routed netlist, resets included | R6 | a098da5 | met |
+| scan chains | 16 chains of at most 700 flops, `ring_clk` apart | 16 chains, the longest 690 (10,525 scan cells) | R6 | a098da5 | met |
+| full scan | every flop, collars included | 10,521 scan flops and the 4 reset synchronizer flops behind scan multiplexers | R6 | a098da5 | met |
+| sustained throughput | 0.9 words per cycle | 0.9203 (`FIGURE words_per_cycle`) | R6 | a098da5 | met |
+| 64 planes in 5 ms | 0.931 words per cycle | 0.9203 | R6 | a098da5 | open |
+| March C- on all 14 macros | at most 4,000 cycles, pass/fail per macro | 2,884 cycles, 14 pass bits read | R6 | a098da5 | met |
+| size | about 50,000 cells planned (ceiling 100,000 in the limits) | 93,987 synthesized, 10,525 flops | R6 | a098da5 | within the ceiling, over the plan (the specification gives the size as built) |
+| SLVT share | at most 35% of cells | 13.3% of 105,788 cells, routed | R6 | a098da5 | met |
+| utilization | 54%, rectangle near 2:1 | 53.0% (cells 12,619 um2, macros 12,640 um2), core 308.88 x 154.44 um (2:1) | R6 | a098da5 | met |
+| die area (goal) | at most 52,200 um2 | 49,724 um2 (313.20 x 158.76 um) | R6 | a098da5 | met |
+| signals | M1 to M7 | routed with no router violation; routing, DRC deck and LVS by connectivity pass | R6 | a098da5 | met |
+| static IR drop | 3% per rail | 1.714% (12.0 mV) at 136.2 mW (workload, typical corner, estimate) | R6 | a098da5 | met |
+| bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.52% lines, 99.00% branches; 28 of 30 and 19 of 20 | R6 | a098da5 | met |
+| four-state reset | no unknown control output after reset | passes on the synthesized netlist | R6 | a098da5 | met |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS: 29 checks pass; release run 30 | R6 | a098da5 | met |
 | protocol model | no error, each model under 5 minutes | no error; 200 s and 140 s | `make model` | 68e2bce | met |
-| CI | about 20 minutes, every step passing | 8 of 8 steps passed in 23 minutes (1,372 s, CI run of 27403b0) and in 26 minutes (1,570 s, `.ci/run` with an empty home on this machine, 21eac8d) | `.ci/run` | 21eac8d | open |
+| CI | about 20 minutes, every step passing | 8 of 8 steps passed in 23 minutes (1,372 s, CI run of 27403b0), 1,526 s on the CI machine for a098da5; three attempts (`runs/ci_time.rst`) | `.ci/run` | a098da5 | open |
 
 ## Closed and open
+
+Closed with run R6 (commit a098da5, release 1.1):
+
+- The clean run: `make signoff` of a098da5 from an empty build folder gives SIGNOFF PASS and the own
+  checks pass, and the release run on its build gives SIGNOFF PASS with 30 checks.
 
 Closed with runs R5 and E4 (commits a8b50d7 to 8b3956e):
 
@@ -83,12 +85,10 @@ Open:
 - Throughput 0.9203 meets the 0.9 acceptance bar but not the 0.931 that 64 planes in 5 ms need. Words
   wait for fold credits (the fold FIFO drains one fold a cycle) and for merge credits behind the union
   engine. Three changes to the merge reservation gained little (`runs/rtl_rework.rst`).
-- CI takes about 23 minutes against an aim of 20. Global placement is 11 to 12 of them, and runs mostly on
-  one thread (timing-driven), so a trial with eight jobs in place of four took 1,467 s beside R5's global
-  route and was not kept.
-- No `make signoff` of 8b3956e has started from an empty build folder, so the passing release run on E4's
-  build names no release. The hand-off views and the block abstract in `doc/integration.rst`
-  are E4's (`make handoff-views handoff-check handoff-check-bad` passed).
+- CI takes about 23 to 25 minutes against an aim of 20, after three attempts (`runs/ci_time.rst`): the
+  flow stops at global placement with the checks beside it, eight jobs gave nothing, and a routability
+  target gained one minute with another placement and was not kept. Synthesis (ABC on one thread) and
+  global placement are 19 of the minutes.
 - The line memory BIST mutant (`rtl/ccl_bist.sv:196`) survives in the mutant run. That no plane reads the
   all-ones words it leaves without masking them rests on argument alone.
 - The ECO stage's window route stops on a pin without access (DRT-1231) when the router needs the
@@ -97,6 +97,10 @@ Open:
   so.
 - The GDS has filler and decap cells but no metal fill, because the kit's flow gives no fill rules.
 - The cell count is about twice the planned 50,000; the specification gives the size as built.
+- After release 1.1 the testbench gained `commit_overlap` and runs at ring clock periods of 3.1 and 9.9
+  core periods (`runs/bench.rst`). `signoff run --only lock,design,bench,coverage,mutants` passes on them
+  with unchanged figures; they have not been through a `make signoff`. Overlaps around BIST and status
+  refreshes still have no run of their own.
 - Icarus does not compile the RTL as written, so the four-state run is made on the synthesized netlist.
 
 ## Using the repository
