@@ -67,14 +67,12 @@ if {$ccl_test_free} {
   # The implementation flow leaves test_mode and scan_en free, so that repair also sees the
   # shift paths, and gives them the core clock for their hold checks.
   set_input_delay -clock clk 0 $test_ports
-  # Both are static in function and memory test and change only between shift bursts, so
-  # their setup is judged in the shift mode and not against the core clock here.
+  # test_mode is static in every mode, and scan_en changes only at shift speed, where the
+  # shift mode times its setup, so neither is timed for setup against the core clock here.
   set_false_path -setup -from $test_ports
 } elseif {$ccl_mode eq "shift"} {
-  # shift: test mode opens every clock gate
+  # shift: test mode opens every clock gate; scan_en stays free and is timed below
   set_case_analysis 1 [ccl_ports test_mode]
-  # shift: every scan flop takes its scan input
-  set_case_analysis 1 [ccl_ports scan_en]
 } else {
   # function and memory test: clock gates follow their own enables
   set_case_analysis 0 [ccl_ports test_mode]
@@ -145,6 +143,16 @@ set_input_delay {*}$ring_reference -max $ring_scan_budget $ring_scan_inputs
 set_input_delay {*}$ring_reference -min 0 $ring_scan_inputs
 set_output_delay {*}$ring_reference -max $ring_scan_budget $ring_scan_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_scan_outputs
+
+# scan enable in the shift mode: it reaches the scan input select of every scan flop
+# and of the reset synchronizers' scan multiplexers, and the tester changes it on
+# the shift clock, so it gets the same budget as the scan data inputs. The shift
+# mode then times both its shift-to-capture and its capture-to-shift changes.
+if {$ccl_mode eq "shift" && !$ccl_test_free} {
+  set scan_enable [ccl_ports scan_en]
+  set_input_delay {*}$core_reference -max $scan_budget $scan_enable
+  set_input_delay {*}$core_reference -min 0 $scan_enable
+}
 
 # crossings
 set crossing_bound $clk_period

@@ -19,26 +19,30 @@ module ccl_egress (
   output logic        empty
 );
 
+  // The record valid is a flop gated by the synchronized reset, so that no record
+  // is handed over at the first edge after rst_n is asserted.
+  logic         out_valid;
   logic         skid_valid;
   logic [127:0] skid_data;
   logic         skid_last;
 
+  assign m_desc_tvalid = out_valid & ~reset;
   assign in_ready = !skid_valid;
-  assign empty = !m_desc_tvalid && !skid_valid;
+  assign empty = !out_valid && !skid_valid;
 
   // output register and skid register
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_desc_tvalid <= 1'b0;
+      out_valid <= 1'b0;
       m_desc_tlast <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (!m_desc_tvalid || m_desc_tready) begin
+    end else if (!out_valid || m_desc_tready) begin
       if (skid_valid) begin
-        m_desc_tvalid <= 1'b1;
+        out_valid <= 1'b1;
         m_desc_tlast <= skid_last;
         skid_valid <= 1'b0;
       end else begin
-        m_desc_tvalid <= in_valid;
+        out_valid <= in_valid;
         m_desc_tlast <= in_valid && in_last;
       end
     end else if (in_valid && in_ready) begin
@@ -48,10 +52,10 @@ module ccl_egress (
 
   // data registers load regardless of in_valid, which comes late
   always_ff @(posedge clk) begin
-    if (!m_desc_tvalid || m_desc_tready) begin
+    if (!out_valid || m_desc_tready) begin
       m_desc_tdata <= skid_valid ? skid_data : in_data;
     end
-    if (m_desc_tvalid && !m_desc_tready && !skid_valid) begin
+    if (out_valid && !m_desc_tready && !skid_valid) begin
       skid_data <= in_data;
       skid_last <= in_last;
     end
@@ -65,8 +69,8 @@ module ccl_egress (
       eop_errors <= 4'd0;
       eop_overflow <= 1'b0;
     end else begin
-      eop_sent <= m_desc_tvalid && m_desc_tready && m_desc_tlast;
-      if (m_desc_tvalid && m_desc_tready && m_desc_tlast) begin
+      eop_sent <= out_valid && m_desc_tready && m_desc_tlast;
+      if (out_valid && m_desc_tready && m_desc_tlast) begin
         eop_objects <= m_desc_tdata[11:0];
         eop_errors <= m_desc_tdata[36:33];
         eop_overflow <= m_desc_tdata[32];

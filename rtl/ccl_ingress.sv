@@ -62,7 +62,7 @@ module ccl_ingress (
     if (reset)
       ready_delayed <= 1'b0;
     else
-      ready_delayed <= s_mask_tready;
+      ready_delayed <= ready_flop;
   end
 
   assign input_valid = input_tvalid & ready_delayed;
@@ -305,21 +305,25 @@ module ccl_ingress (
   assign plane_number = number;
   assign plane_active = mode != WAITING;
 
-  // ready straight from a flop
+  // ready from a flop, gated by the synchronized reset so that no beat is accepted
+  // at the first edge after rst_n is asserted
   logic ready_next;
+  logic ready_flop;
 
   // space for the beat in the input register and one more in flight
   assign ready_next = ~hold &
                       mode != DRAINING &
                       mode != RESOLVING &
-                      buffer_count + 3'(input_valid) + 3'(s_mask_tready) <= 3'(BUFFER_DEPTH - 1);
+                      buffer_count + 3'(input_valid) + 3'(ready_flop) <= 3'(BUFFER_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (reset)
-      s_mask_tready <= 1'b0;
+      ready_flop <= 1'b0;
     else
-      s_mask_tready <= ready_next;
+      ready_flop <= ready_next;
   end
+
+  assign s_mask_tready = ready_flop & ~reset;
 
   assign idle = mode == WAITING & buffer_count == 3'd0 & ~input_valid & ~word_valid & pipeline_empty;
 
