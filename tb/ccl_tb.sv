@@ -327,7 +327,7 @@ module ccl_tb;
 
     if (!rst_n) begin
       core_reset_edges++;
-      if (core_reset_at_edge && (!core_power_on || core_reset_edges > POWER_ON_EDGES)) begin
+      if (!core_power_on || core_reset_edges > POWER_ON_EDGES) begin
         if (s_mask_tready !== 1'b0) fail("s_mask_tready not low while rst_n is low");
         if (m_desc_tvalid !== 1'b0) fail("m_desc_tvalid not low while rst_n is low");
       end
@@ -470,6 +470,21 @@ module ccl_tb;
   // first cycle of the other clock after a reset ends
   always @(posedge rst_n) ring_first_pending = 1;
   always @(posedge ring_rst_n) stream_first_pending = 1;
+
+  // core reset acts asynchronously, so the stream ports fall before the next clk edge and stay low
+  always @(negedge rst_n) begin
+    #(period_ns * 0.02ns);
+    if (!core_power_on && rst_n === 1'b0) begin
+      if (s_mask_tready !== 1'b0) fail("s_mask_tready not low right after rst_n fell");
+      if (m_desc_tvalid !== 1'b0) fail("m_desc_tvalid not low right after rst_n fell");
+    end
+  end
+
+  always @(posedge s_mask_tready or posedge m_desc_tvalid) begin
+    if (!core_power_on && rst_n === 1'b0)
+      fail($sformatf("stream port rose while rst_n is low: s_mask_tready %b m_desc_tvalid %b", s_mask_tready,
+        m_desc_tvalid));
+  end
 
   // ring reset acts asynchronously, so the ring ports fall before the next ring_clk edge
   always @(negedge ring_rst_n) begin
