@@ -245,6 +245,16 @@ def case_ring_reset_links():
     return 30, 24, quiet + cut + case_r1_solid_half()[2]
 
 
+def case_reset_edge():
+    # 86 small objects, so that resolve hands over records on many cycles in a row
+    rng = np.random.default_rng(18)
+    mask = blank(4, 8)
+    for x in range(0, 512, 6):
+        y = int(rng.integers(0, 3))
+        mask[y:y + int(rng.integers(1, 3)), x:x + int(rng.integers(1, 5))] = 1
+    return 8, 4, beats_of(mask, 8)
+
+
 def case_resolve_far_folds():
     # teeth of three columns, each with its own label, joined at line 3 by one-pixel bridges that
     # touch them diagonally, then one column wide below it. the union engine links every tooth under
@@ -630,6 +640,7 @@ CASES = {
     "r8_fence_2048": case_r8_fence_2048,
     "overflow_dots": case_overflow_dots,
     "ring_reset_links": case_ring_reset_links,
+    "reset_edge": case_reset_edge,
     "resolve_far_folds": case_resolve_far_folds,
     "edge_columns_w1": lambda: edge_columns(1),
     "edge_columns_w2": lambda: edge_columns(2),
