@@ -75,7 +75,7 @@
       "+test=directed",
       "+test=workload",
       "+test=bist",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_edge",
       "+test=ring_reset",
       "+test=registers,geometry,commit_overlap",
       "+test=errors,overflow",

@@ -202,6 +202,10 @@ module ccl_tb;
   longint ready_low_start = -1;
   longint ready_low_cycles = 0;
 
+  // transfers at the stream ports, counted in reset too
+  int port_beats = 0;
+  int port_records = 0;
+
   // transfers in the first cycle after a reset ends, counted for each link
   logic first_record_pending = 0;
   logic stream_first_pending = 0;
@@ -324,6 +328,8 @@ module ccl_tb;
   // core domain monitor
   always @(posedge clk) begin
     cycle++;
+    if (s_mask_tvalid && s_mask_tready) port_beats++;
+    if (m_desc_tvalid && m_desc_tready) port_records++;
 
     if (!rst_n) begin
       core_reset_edges++;
@@ -1308,6 +1314,114 @@ module ccl_tb;
     check_status("after a one-cycle core reset");
   endtask
 
+  // rst_n falls at a fraction of the cycle that began at the last clk edge, for which the caller stands 2%
+  // into the cycle. returns at the falling edge after the next clk edge with what the ports transferred at
+  // that edge, counted at the ports because core_reset_now clears the bench's own counts there.
+  task automatic reset_inside_cycle(input real fraction, output int beats, output int records);
+    int beats_before;
+    int records_before;
+    #(period_ns * (fraction - 0.02) * 1ns);
+    fork
+      core_reset_now();
+      begin
+        #(period_ns * (1.0 - fraction) * 0.5ns);
+        if (s_mask_tready !== 1'b0 || m_desc_tvalid !== 1'b0)
+          fail($sformatf("rst_n fell at %0.0f%% of the cycle: s_mask_tready %b m_desc_tvalid %b before the next edge",
+            100.0 * fraction, s_mask_tready, m_desc_tvalid));
+        beats_before = port_beats;
+        records_before = port_records;
+      end
+    join
+    @(negedge clk);
+    beats = port_beats - beats_before;
+    records = port_records - records_before;
+  endtask
+
+  task automatic test_core_reset_edge();
+    real fractions [4];
+    real random_fraction;
+    int record_edges [4] = '{2, 4, 6, 3};
+    int beat_edges [4] = '{6, 2, 3, 5};
+    int record_index [4] = '{0, 30, 60, 86};
+    int unsigned edge_random;
+    int beats;
+    int records;
+    int started;
+    int waited;
+    int after_core;
+    string record_kind;
+    edge_random = 32'h27D4EB2F ^ seed;
+    random_fraction = 0.06 + (next_random(edge_random) % 900) / 1000.0;
+    fractions = '{0.1, 0.5, 0.9, random_fraction};
+    load_case("reset_edge");
+    if (case_beats == 0) return;
+    commit_geometry(case_width, case_height);
+
+    foreach (fractions[i]) begin
+      // records streaming to a consumer that is always ready
+      expect_case();
+      started = records_accepted;
+      send_case_beats(0, case_beats);
+      forever begin
+        @(posedge clk);
+        #(period_ns * 0.02ns);
+        if (m_desc_tvalid === 1'b1 && records_accepted >= started + record_index[i]) break;
+      end
+      record_kind = m_desc_tlast ? "end-of-plane record" : "descriptor";
+      reset_inside_cycle(fractions[i], beats, records);
+      if (records != 0)
+        fail($sformatf("record %0d handed over at the first clk edge after rst_n fell at %0.0f%% of the cycle",
+          records_accepted - started, 100.0 * fractions[i]));
+      repeat (record_edges[i] - 2) @(posedge clk);
+      core_reset_release();
+      $display("rst_n fell at %0.1f%% of a cycle with %s %0d on m_desc: %0d records at the edge, low for %0d edges",
+        100.0 * fractions[i], record_kind, records_accepted - started, records, record_edges[i]);
+
+      // TUSER beat raised just after the edge of the cycle in which rst_n falls
+      waited = 0;
+      while (s_mask_tready !== 1'b1 && waited < 5000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 5000) fail("s_mask_tready still low 5,000 cycles after a core reset");
+      @(posedge clk);
+      #(period_ns * 0.02ns);
+      if (s_mask_tready !== 1'b1) fail("s_mask_tready fell in an idle block");
+      s_mask_tvalid = 1;
+      s_mask_tuser = beat_memory[0][65];
+      s_mask_tlast = beat_memory[0][64];
+      s_mask_tdata = beat_memory[0][63:0];
+      reset_inside_cycle(fractions[i], beats, records);
+      expect_case();
+      after_core = beats_after_core;
+
+      // the source holds the beat until a transfer, and otherwise goes on with the rest of the plane
+      if (beats == 0) begin
+        first_beat_pending = 1;
+        start_case_beats(0, case_beats);
+      end else begin
+        fail($sformatf("TUSER beat transferred at the first clk edge after rst_n fell at %0.0f%% of the cycle",
+          100.0 * fractions[i]));
+        s_mask_tvalid = 0;
+      end
+      repeat (beat_edges[i] - 2) @(posedge clk);
+      core_reset_release();
+      if (beats != 0) begin
+        while (s_mask_tready !== 1'b1) @(negedge clk);
+        start_case_beats(1, case_beats - 1);
+      end
+      finish_case_beats();
+      wait_records(2000);
+      if (beats == 0 && beats_after_core != after_core + 1)
+        fail("held TUSER beat not accepted in the first ready cycle after the core reset");
+      if (beats_accepted != case_beats)
+        fail($sformatf("%0d of %0d beats accepted after the core reset", beats_accepted, case_beats));
+      check_status($sformatf("plane after rst_n fell at %0.0f%% of the cycle of its TUSER beat", 100.0 * fractions[i]));
+      $display("rst_n fell at %0.1f%% of the cycle of a TUSER beat: %0d beats at the edge, low for %0d edges, %0d of %0d records",
+        100.0 * fractions[i], beats, beat_edges[i], expect_index, expect_count);
+    end
+  endtask
+
   // an end-of-plane record waits at a stalled descriptor port and the core waits for a plane while the
   // ring is reset. the record, a TUSER beat, a ring byte and its response then move in the first cycle
   // of their clocks in which the port can take them.
@@ -1938,6 +2052,7 @@ module ccl_tb;
         "workload": test_workload();
         "bist": test_bist();
         "core_reset": test_core_reset();
+        "core_reset_edge": test_core_reset_edge();
         "ring_reset": test_ring_reset();
         "geometry": test_geometry();
         "errors": test_errors();
