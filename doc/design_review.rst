@@ -10,9 +10,9 @@ Each fix is part of the specification (``doc/specification.rst``) and the interf
 (``doc/interface.rst``).
 
 The covering runs are the tests of the self-checking testbench (``+test=directed``, ``workload``,
-``bist``, ``core_reset``, ``ring_reset``, ``geometry``, ``errors``, ``overflow``, ``fences``,
-``backpressure``, ``registers``, ``commit_overlap``, and ``backpressure`` with ``+seed=2``), run in the
-twelve runs of ``design.json``, on the cases under ``tests/cases``,
+``bist``, ``core_reset``, ``core_reset_edge``, ``ring_reset``, ``geometry``, ``errors``, ``overflow``,
+``fences``, ``backpressure``, ``registers``, ``commit_overlap``, and ``backpressure`` with ``+seed=2``), run
+in the twelve runs of ``design.json``, on the cases under ``tests/cases``,
 ``make model`` for the Murphi models, ``make model-test`` for the reference model, the floorplan check
 ``scripts/check_floorplan.tcl`` and the sign-off checks of the physical flow. Each run reports its own pass
 or fail.
@@ -87,7 +87,9 @@ or fail.
      - ``+test=errors`` (cases ``r6_early_tlast``, ``r6_late_tlast``, ``r6_missing_tuser``,
        ``r6_extra_tuser`` and ``r6_back_to_back``, each followed by a good plane, plane numbers past 255),
        ``+test=core_reset`` (core reset in mid-plane, beats without TUSER after the reset),
-       ``+test=backpressure`` (``r6_extra_tuser`` and ``r6_back_to_back`` under stalls)
+       ``+test=core_reset_edge`` (a TUSER beat offered in the cycle in which ``rst_n`` falls is held
+       and starts plane 0 with all its records and no flag), ``+test=backpressure``
+       (``r6_extra_tuser`` and ``r6_back_to_back`` under stalls)
    * - R7
      - A rail over 40 to 120 posts sends that many folds per line to one entry at two cycles each, 6,000 to
        36,000 cycles a plane (0.63 to 0.89 words per cycle).

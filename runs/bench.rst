@@ -524,3 +524,101 @@ or a commit met the core's request, is not known for any one pass. The sweeps pl
 in which they can meet. That one transfer carries both the commit and the answer to the request is not
 checked, and neither is the case in which the node starts sending a waiting word in the cycle of the next
 write. ``geometry``, ``core_reset`` and ``ring_reset`` run at the nominal clocks only.
+
+Core reset inside a cycle
+-------------------------
+
+Commit fafa21c drives ``s_mask_tready`` and ``m_desc_tvalid`` as flops ANDed with the inverted synchronized
+core reset, so both fall when ``rst_n`` is asserted. In e9ffbc8 both were flops with a synchronous reset
+only, and a beat or a record could still move at the first ``clk`` edge after ``rst_n`` fell. The bench
+passed on those ports, because its core monitor skipped that edge and ``core_reset_now`` clears the bench's
+counts there, so a transfer at that edge was neither checked nor counted.
+
+The core monitor now requires both ports low at every ``clk`` edge while ``rst_n`` is low, 2% of a period
+after each fall, and whenever either rises while ``rst_n`` is low. It also counts the transfers of both
+ports at every edge, in reset as well. The test ``core_reset_edge`` shares a run with ``core_reset``, so
+the runs stay at twelve. It uses the generated case ``reset_edge``, one 8 x 4 plane of 86 small objects
+that resolve hands over in a long run of valid cycles, and lets ``rst_n`` fall at 10%, 50% and 90% of a
+cycle and at a point drawn from the seed (44.6% at seed 1).
+
+=============== ========================================================== ======================================
+Part            What is driven                                             Checked
+=============== ========================================================== ======================================
+Records waiting Records stream to a consumer that is always ready.         ``m_desc_tvalid`` low halfway from the
+                ``rst_n`` falls in a cycle in which ``m_desc_tvalid`` is   fall to the next edge, and no record
+                1, at descriptors 0, 30 and 60 and at the end-of-plane     handed over at that edge
+                record, and stays low for 2, 4, 6 and 3 edges
+TUSER beat      The block is idle and ready. The TUSER beat is raised 2%   No beat moves at that edge. The beat
+                into a cycle and ``rst_n`` falls before the next edge, low moves in the first cycle in which
+                for 6, 2, 3 and 5 edges. The source holds the beat until a ``s_mask_tready`` is high and starts
+                transfer and then offers the rest of the plane             plane 0, all 32 beats are accepted,
+                                                                           all 87 records match, and the status
+                                                                           registers show no flag
+=============== ========================================================== ======================================
+
+The test was run alone (``+test=core_reset_edge``) on a copy of e9ffbc8 outside the repository with this
+bench and case. It stopped at the first point::
+
+    BENCH FAIL cycle 754: m_desc_tvalid not low right after rst_n fell
+
+With ``+verilator+error+limit+1000`` it ran to the end with 41 errors, the same ten at every point and the
+missing records at the end. At 10%, after the line above::
+
+    BENCH FAIL cycle 754: rst_n fell at 10% of the cycle: s_mask_tready 0 m_desc_tvalid 1 before the next edge
+    BENCH FAIL cycle 755: m_desc_tvalid not low while rst_n is low
+    BENCH FAIL cycle 755: record 0 handed over at the first clk edge after rst_n fell at 10% of the cycle
+    BENCH FAIL cycle 1017: s_mask_tready not low right after rst_n fell
+    BENCH FAIL cycle 1017: rst_n fell at 10% of the cycle: s_mask_tready 1 m_desc_tvalid 0 before the next edge
+    BENCH FAIL cycle 1018: s_mask_tready not low while rst_n is low
+    BENCH FAIL cycle 1018: TUSER beat transferred at the first clk edge after rst_n fell at 10% of the cycle
+    BENCH FAIL cycle 3313: case reset_edge: 0 of 87 records received after 2000 cycles
+    BENCH FAIL cycle 3313: 31 of 32 beats accepted after the core reset
+
+The beat taken at the edge never reached the ingress input buffer. The ingress was therefore waiting when the
+source went on, dropped the other 31 beats and sent no record for the plane. On the same ports the new
+monitor alone also fails ``+test=core_reset``, at its first reset in mid-plane (cycle 11309, "s_mask_tready
+not low right after rst_n fell").
+
+On fafa21c the test passes in 5,743 cycles, and prints at each point::
+
+    rst_n fell at 10.0% of a cycle with descriptor 0 on m_desc: 0 records at the edge, low for 2 edges
+    rst_n fell at 10.0% of the cycle of a TUSER beat: 0 beats at the edge, low for 6 edges, 87 of 87 records
+
+Each gate was also removed alone in a copy of fafa21c's RTL. The test fails on both, at cycle 1017 on
+``s_mask_tready`` and at cycle 754 on ``m_desc_tvalid``.
+
+``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants -j 8`` on fafa21c with this bench
+passed::
+
+    PASS  coverage     3 of 3 items passed, 41 s
+    PASS  bench        16 of 16 items passed, 190 s
+            note: the runs took 329 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 259 s
+            note: survivor 5 (all): rtl/ccl_pe.sv:27: u_front.u_pe_row.g_pe[20].u_pe.key[3] stuck at 1 in
+                  'key[0] < key[1]', in the logic of u_front.u_pe_row.g_pe[20].u_pe.low
+            note: survivor 13 (all): rtl/ccl_bist.sv:196: u_bist.line_op[3] inverted
+            note: survivor 110 (control): rtl/ccl_ingress.sv:215: the case match for 'if (head_valid &
+                  head_user) begin' stuck at 1, in the logic of u_front.u_ingress.start_pending
+
+========================== ============== ==================
+Figure                     Before         With the new test
+========================== ============== ==================
+lines covered              99.52%         99.52%
+branches covered           99.00%         99.00%
+mutants, general draw      28 of 30       28 of 30
+mutants, control draw      19 of 20       19 of 20
+``bench_words_per_cycle``  0.9203         0.9203
+``bench_bist_cycles``      2,884          2,884
+Core reset run, simulated  67 us          73 us
+Twelve runs, simulated     1,012 us       1,018 us
+Twelve runs, processor     352 s          329 s
+========================== ============== ==================
+
+The coverage and mutant figures before are those of af78172 (section Figures above), and the others are
+those of fafa21c with the bench as it was (``--only lock,design,bench``). Processor time follows the load of
+the machine, and the core reset run took 20.9 s before and 18.6 s with the new test. The draw holds no
+mutant of the two gates, and its survivors are the three examined above.
+
+Not checked: the run left out gatesim, so the test has not been run on a netlist. The drawn point lies
+between 6% and 96% of the cycle, so no fall closer than 45 ps before an edge is tried. The test runs at the
+nominal clocks only.
