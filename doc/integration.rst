@@ -138,18 +138,21 @@ Reset           Effect                                                         P
                 plane in progress keeps its geometry.
 =============== ============================================================== ==============================
 
-``ring_in_ready`` and ``ring_out_valid`` are each a flop ANDed with the synchronized ring reset, so they fall
-as soon as ``ring_rst_n`` is asserted. The ring finds its frame boundaries by counting bytes, so all nodes
-of one register ring must share one ring reset. The outcome of each reset at every port, and of a reset that
-meets a transfer, is given in the interface description (sections Resets and Concurrent requests).
+``s_mask_tready`` and ``m_desc_tvalid`` are each a flop ANDed with the synchronized core reset, and
+``ring_in_ready`` and ``ring_out_valid`` each a flop ANDed with the synchronized ring reset. Each of them
+falls as soon as its reset pin is asserted, so no transfer is made at the first edge after the assertion.
+The ring finds its frame boundaries by counting bytes, so all nodes of one register ring must share one ring
+reset. The outcome of each reset at every port, and of a reset that meets a transfer, is given in the
+interface description (sections Resets and Concurrent requests).
 
 Ports
 -----
 
-The mask inputs go straight into flops at the west edge and ``s_mask_tready`` comes straight from a flop,
-because only 358 ps of the period remain inside the block. The descriptor outputs come from the egress skid
-buffer and the ring outputs from flops of the ring node. The constraints assume the following drivers and
-loads at the pins, and the SoC must not drive or load them worse.
+The mask inputs go straight into flops at the west edge, and ``s_mask_tready`` is a flop and one AND gate
+with the synchronized core reset, because only 358 ps of the period remain inside the block. The
+descriptor outputs come from the egress skid buffer, with ``m_desc_tvalid`` gated like ``s_mask_tready``,
+and the ring outputs from flops of the ring node. The constraints assume the following drivers and loads
+at the pins, and the SoC must not drive or load them worse.
 
 =============================== ======================= ===========
 Pins                            Driving cell            Load (fF)

@@ -21,11 +21,12 @@ Port                Dir   Width Clock        Function
                                              released through a synchronizer
 ``s_mask_tdata``    in    64    ``clk``      Pixels, pixel ``x`` of a beat at bit ``x mod 64``
 ``s_mask_tvalid``   in    1     ``clk``      Beat valid
-``s_mask_tready``   out   1     ``clk``      Beat accepted, driven from a flop
+``s_mask_tready``   out   1     ``clk``      Beat accepted, a flop gated by the core reset, low from the
+                                             assertion of ``rst_n``
 ``s_mask_tuser``    in    1     ``clk``      Plane start
 ``s_mask_tlast``    in    1     ``clk``      Line end
 ``m_desc_tdata``    out   128   ``clk``      Descriptor or end-of-plane record
-``m_desc_tvalid``   out   1     ``clk``      Record valid
+``m_desc_tvalid``   out   1     ``clk``      Record valid, gated like ``s_mask_tready``
 ``m_desc_tready``   in    1     ``clk``      Record accepted
 ``m_desc_tlast``    out   1     ``clk``      1 on the end-of-plane record only
 ``ring_in_data``    in    8     ``ring_clk`` Byte from the upstream node
@@ -81,16 +82,17 @@ are labeled normally. Only a reset or a completed plane makes the ingress drop b
 
 ``s_mask_tready`` is low in the following cases:
 
-* while the core is in reset, until the core has received its geometry from the ring and the table
+* from the assertion of ``rst_n`` until the core has received its geometry from the ring and the table
   initialisation of 256 cycles has ended,
 * from the completion or closing of a plane until resolve has queued that plane's end-of-plane record
   for the descriptor port,
 * while a BIST request waits between planes, and from the BIST grant until BIST done.
 
-``s_mask_tready`` comes from a flop, and the ingress holds a few beats in its input buffer. Beats can
-therefore be accepted after the beat that completes or closes a plane, or just before a hold takes effect.
-They wait in the buffer and are handled in order under the rules above once the block is ready again. A
-beat with TUSER that arrives while ready is low waits at the port and is accepted when ready rises.
+Outside a reset ``s_mask_tready`` follows a flop, and the ingress holds a few beats in its input buffer.
+Beats can therefore be accepted after the beat that completes or closes a plane, or just before a hold
+takes effect. They wait in the buffer and are handled in order under the rules above once the block is
+ready again. A beat with TUSER that arrives while ready is low waits at the port and is accepted when ready
+rises.
 
 Error flags
 ~~~~~~~~~~~
@@ -158,7 +160,8 @@ run needed a fresh label after labels 0 to 2047 had been given out. Such runs ar
 descriptors of an overflowed plane cover only its labeled pixels, and the reference model gives them
 exactly.
 
-``m_desc_tvalid`` is low during a core reset and until the table initialisation after it has ended.
+``m_desc_tvalid`` falls as soon as ``rst_n`` is asserted and stays low until the table initialisation after
+the reset has ended.
 
 Register ring
 -------------
@@ -395,13 +398,14 @@ outcomes below hold for the clock ratios given in the integration notes, section
      - Outcome
    * - Core reset alone
      - The pipeline, queues, counters, plane number and table are cleared, and any plane in progress is
-       lost without an end-of-plane record. ``s_mask_tready`` and ``m_desc_tvalid`` are low, a record
-       waiting on the descriptor port is withdrawn, and a BIST run in progress is abandoned. After release
-       the core initialises the table (256 cycles) and requests the geometry from the ring node, which
-       answers with a waiting commit if there is one and with ACTIVE_* otherwise. ``s_mask_tready`` rises
-       when both are done. The ingress is then waiting, and a beat with TUSER in the first cycle that ready
-       is high starts plane 0. The ring registers keep their values, and the status copies show the cleared
-       counters from the first refresh after the reset.
+       lost without an end-of-plane record. ``s_mask_tready`` and ``m_desc_tvalid`` fall as soon as
+       ``rst_n`` is asserted, so no beat or record is transferred at the first ``clk`` edge after the
+       assertion. A record waiting on the descriptor port is withdrawn, and a BIST run in progress is
+       abandoned. After release the core initialises the table (256 cycles) and requests the geometry from
+       the ring node, which answers with a waiting commit if there is one and with ACTIVE_* otherwise.
+       ``s_mask_tready`` rises when both are done. The ingress is then waiting, and a beat with TUSER in
+       the first cycle that ready is high starts plane 0. The ring registers keep their values, and the
+       status copies show the cleared counters from the first refresh after the reset.
    * - Ring reset alone
      - All ring registers return to their reset values, including the shadow and ACTIVE_* geometry, and a
        waiting commit and a BIST request that the core has not yet taken are dropped. ``ring_in_ready``
@@ -568,13 +572,18 @@ the pixel in its last column and line, whose records must match.
    * - Byte offered in the first cycle after a ring reset
      - Accepted as the header of a frame.
      - ``ring_reset``
-   * - TUSER beat while ``s_mask_tready`` is low (reset, resolve, initialisation, BIST)
-     - Held by the source and accepted when ready rises. It then starts the next plane.
-     - ``core_reset`` (beat offered during the reset and accepted in the first ready cycle), ``bist``
+   * - TUSER beat while ``s_mask_tready`` is low (reset, resolve, initialisation, BIST), or offered with
+       ready high when ``rst_n`` is asserted
+     - Held by the source and accepted when ready rises. It then starts the next plane. Ready falls at the
+       assertion, so the beat is not transferred at the first ``clk`` edge after it.
+     - ``core_reset`` (beat offered during the reset and accepted in the first ready cycle),
+       ``core_reset_edge`` (``rst_n`` asserted in mid-cycle with the beat offered and ready high, and the
+       beat starts plane 0 with complete records), ``bist``
    * - Core reset in mid-plane or with records waiting
-     - The plane is lost without an end-of-plane record, ``m_desc_tvalid`` falls, and the next plane is
-       plane 0.
-     - ``core_reset``
+     - The plane is lost without an end-of-plane record, ``m_desc_tvalid`` falls at the assertion, no
+       record is transferred at the first ``clk`` edge after it, and the next plane is plane 0.
+     - ``core_reset``, ``core_reset_edge`` (``rst_n`` asserted in mid-cycle with a record offered to an
+       always-ready port, and no record taken at that edge)
    * - Ring reset in mid-plane
      - The plane finishes with the geometry it latched and its records are complete.
      - ``ring_reset``

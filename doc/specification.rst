@@ -435,8 +435,10 @@ the SRAM instances. ``clk`` and ``ring_clk`` are asynchronous. Each domain has o
 ``ccl_top`` (asynchronous assertion, synchronous release), and all other flops use synchronous resets,
 because no ASAP7 scan flop has an asynchronous reset. A reset therefore takes effect only at a clock edge
 behind the synchronizer, and each reset must last at least two edges of its own clock. The exceptions are
-``ring_in_ready`` and ``ring_out_valid``. Each is a flop ANDed with the inverted synchronized ring reset,
-so both fall as soon as ``ring_rst_n`` is asserted.
+the handshake outputs ``s_mask_tready`` and ``m_desc_tvalid`` of the core and ``ring_in_ready`` and
+``ring_out_valid`` of the ring node. Each is a flop ANDed with the inverted synchronized reset of its
+domain, so it falls as soon as the reset pin is asserted, and no beat, record or byte is transferred at the
+first clock edge after the assertion.
 
 Four crossings join the domains, each built from held data and a four-phase request and acknowledge.
 
@@ -587,8 +589,10 @@ clock arrival at the port registers.
 Path                             External (ps)   Internal (ps)    Rule in the design
 ================================ =============== ================ =====================================
 ``s_mask_*`` in and out          730             358              Inputs go straight into flops at the
-                                                                  west edge, ready comes from a flop
-``m_desc_*`` in and out          450             638              Outputs from the egress skid buffer
+                                                                  west edge, ready is a flop ANDed with
+                                                                  the synchronized core reset
+``m_desc_*`` in and out          450             638              Outputs from the egress skid buffer,
+                                                                  valid gated like ``s_mask_tready``
 ``ring_*`` in and out            2,500           2,466            Registered at the ring node
 ================================ =============== ================ =====================================
 
