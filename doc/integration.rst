@@ -338,13 +338,15 @@ Ports                                  Clock        ``func``      ``bist``      
 ``rst_n``, ``ring_rst_n``              own clock    0, assertion  0, assertion  0, assertion
                                                     within        within        within
                                                     1,122 ps      1,122 ps      10,000 ps
-``test_mode``, ``scan_en``             static       0             0             1
+``test_mode``                          static       0             0             1
+``scan_en``                            ``clk``      0             0             3,000 ps
 ====================================== ============ ============= ============= =============
 
-The scan budgets are 30% of the period of their clock. The resets reach only the reset synchronizers and
-have no hold check.
+The scan budgets, that of ``scan_en`` included, are 30% of the period of their clock. The resets reach only
+the reset synchronizers and have no hold check.
 
-Sign-off's slack of E4, with every port budget above applied:
+Sign-off's slack of E4, with every port budget above applied except that of ``scan_en``, which E4's
+``shift`` mode held at 1 by case analysis:
 
 ================================== ======================== ======================== ======================
 Figure                             ``func``                 ``bist``                 ``shift``

@@ -37,7 +37,7 @@ Port                Dir   Width Clock        Function
 ``ring_out_valid``  out   1     ``ring_clk`` Byte valid, gated like ``ring_in_ready``
 ``ring_out_ready``  in    1     ``ring_clk`` Byte accepted by the downstream node
 ``test_mode``       in    1     static       1 in scan, opens the collar clock gates
-``scan_en``         in    1     static       Scan shift enable
+``scan_en``         in    1     ``clk``      Scan shift enable, timed on ``clk`` in the shift mode
 ``scan_in``         in    16    ``clk``,     Scan chain inputs
                                 ``ring_clk``
 ``scan_out``        out   16    ``clk``,     Scan chain outputs

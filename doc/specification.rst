@@ -422,13 +422,16 @@ record has been handed to the egress.
 Clocks, resets and modes
 ------------------------
 
-======== =========== ============= =======================================================================
-Mode     ``clk``     ``ring_clk``  Case analysis
-======== =========== ============= =======================================================================
-func     1.122 ns    5.0 ns        ``test_mode`` = 0, ``scan_en`` = 0, collars pass the function
-shift    10.0 ns     10.0 ns       ``test_mode`` = 1, ``scan_en`` = 1
-bist     1.122 ns    5.0 ns        ``test_mode`` = 0, ``scan_en`` = 0, collars driven by the BIST controller
-======== =========== ============= =======================================================================
+======== =========== ============= ===========================================================================
+Mode     ``clk``     ``ring_clk``  Test inputs
+======== =========== ============= ===========================================================================
+func     1.122 ns    5.0 ns        ``test_mode`` = 0 and ``scan_en`` = 0 by case analysis, collars pass the
+                                   function
+shift    10.0 ns     10.0 ns       ``test_mode`` = 1 by case analysis, ``scan_en`` timed as an input on ``clk``
+                                   (3.0 ns, 30% of the period, minimum 0)
+bist     1.122 ns    5.0 ns        ``test_mode`` = 0 and ``scan_en`` = 0 by case analysis, collars driven by
+                                   the BIST controller
+======== =========== ============= ===========================================================================
 
 Uncertainty is 34 ps for setup and 10 ps for hold on both clocks, with 5% OCV on cells and nets and 10% on
 the SRAM instances. ``clk`` and ``ring_clk`` are asynchronous. Each domain has one reset synchronizer in
