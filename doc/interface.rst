@@ -180,7 +180,8 @@ A frame with response 0 and hop count 0 is executed by the node that receives it
 byte, and a read replaces the data byte with the register's value. The node then forwards the frame with
 the response bit set. A frame with response 0 and a hop count above 0 is forwarded with the hop count
 reduced by one. A response frame is forwarded unchanged. Frames leave in the order they arrived, and the
-forwarding latency is not specified. The node buffers at most two bytes.
+forwarding latency is not specified. The node holds at most three bytes, two in its input buffer and one
+in its output register.
 
 The node finds frame boundaries by counting accepted bytes modulo three from the end of its reset, so the
 first byte accepted after a ring reset is a header. A read takes the register's value in the cycle in which
