@@ -616,10 +616,15 @@ levels.
 Throughput
 ----------
 
-A full plane is 64,800 words (60 words on each of 1,080 lines). Resolve adds about one cycle per allocated
-label, 2,048 at most, and a plane with no stalls takes at most 66,848 cycles. A frame of 64 planes in 5 ms
-has 4,455,000 cycles at 891 MHz, or 69,609 cycles a plane. The frame therefore fits only at 64,800 / 69,609
-= 0.931 words per cycle or better, which leaves 4,809 cycles a plane for stalls and resolve together.
+A full plane is 64,800 words (60 words on each of 1,080 lines). When both FIFOs are empty as the last word
+leaves the PE row, the walk starts 19 cycles after the plane's last beat, and the end-of-plane record
+reaches the port N + 23 cycles after that beat for N allocated labels (21 for none). Folds and merge pairs
+still queued hold the walk back until they have drained, at one fold per cycle and one pair every four to
+five cycles. A plane with no stalls and nothing queued at its end therefore takes at most
+64,800 + 2,048 + 23 = 66,871 cycles from its TUSER beat to its end-of-plane record. A frame of 64 planes in
+5 ms has 4,455,000 cycles at 891 MHz, or 69,609 cycles a plane. The frame therefore fits only at
+64,800 / 69,609 = 0.931 words per cycle or better, which leaves 4,809 cycles a plane for stalls and resolve
+together.
 
 The sustained run of the testbench measures words accepted over cycles from the first beat to the last
 end-of-plane record, on four 1920 x 1080 synthetic road-scene planes of up to 2,000 objects, and prints
