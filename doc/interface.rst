@@ -72,13 +72,13 @@ TUSER.
    next plane.
 3. TLAST always ends a line. If it comes before beat ``W - 1``, the rest of the line is background and
    ``short_line`` is set. The plane continues with the next line.
-4. Beats after beat ``W - 1`` of a line and before its TLAST are dropped, and ``long_line`` is set. The
-   line ends at its TLAST.
+4. Beats after beat ``W - 1`` of a line, its TLAST beat included, are dropped, and ``long_line`` is set.
+   The line ends at its TLAST.
 5. A plane completes when its ``H``-th line ends. The ingress is then waiting.
 
 A beat with both TUSER and TLAST starts a plane and ends its line 0, which is a short line unless the
 width is one beat. A line-length error sets its flag and changes nothing else, so the plane's later lines
-are labeled normally. Only a reset or a completed plane makes the ingress drop beats.
+are labeled normally. Only a reset or a completed plane makes the ingress wait for TUSER.
 
 ``s_mask_tready`` is low in the following cases:
 
@@ -86,7 +86,10 @@ are labeled normally. Only a reset or a completed plane makes the ingress drop b
   initialisation of 256 cycles has ended,
 * from the completion or closing of a plane until resolve has queued that plane's end-of-plane record
   for the descriptor port,
-* while a BIST request waits between planes, and from the BIST grant until BIST done.
+* while a BIST request waits between planes, and from the BIST grant until BIST done,
+* while the input buffer is full, counting the beats on their way into it, because the core takes one
+  word (half a beat) a cycle and a word can wait for fold and merge credits or, in planes of one to four
+  beats, for the line memory (Mafikeng-CCL specification, sections Front-end pipeline and Flow control).
 
 Outside a reset ``s_mask_tready`` follows a flop, and the ingress holds a few beats in its input buffer.
 Beats can therefore be accepted after the beat that completes or closes a plane, or just before a hold
