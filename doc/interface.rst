@@ -462,6 +462,11 @@ the pixel in its last column and line, whose records must match.
        COMMIT byte until the new geometry has been seen four times after the old. The records of the plane
        and of the plane after it must match the old or the new geometry, and the sweep fails unless it sees
        both.) ``geometry`` and ``registers`` start each plane after ACTIVE_* reads back.
+   * - COMMIT while a TUSER beat waits in the input buffer
+     - The beat leaves the buffer once the previous plane's end-of-plane record has been queued and the
+       beats ahead of it have been handled. The plane takes the geometry that the core holds at that point,
+       which can be the new one even when the beat was accepted at the port before the COMMIT write.
+     - None
    * - COMMIT written while a transfer is in progress
      - The word is captured at the write and waits (COMMIT bit 0 stays 1). It is sent when the transfer
        has completed and its acknowledge has fallen.
