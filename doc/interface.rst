@@ -356,10 +356,11 @@ Status
 
 The registers from 0x10 up are copies of one status word from the core, except BIST_CONTROL bit 0 and the
 masking of its bits 2 and 3, which the node adds. The core loads the word into held flops and hands it to
-``ring_clk`` by request and acknowledge, and it loads the next word as soon as the last one has been taken,
-so the copy is refreshed continuously, a few ``ring_clk`` cycles apart. A read returns one refresh, and the
-bits of one register always come from the same refresh. A value split over two registers (PLANES,
-LAST_OBJECTS) is read in two frames and can come from two refreshes.
+``ring_clk`` by request and acknowledge, and it loads the next word as soon as the four-phase handshake of
+the last one has ended. Outside a reset, a change of the status word therefore reaches the registers within
+10 ``ring_clk`` and 8 ``clk`` cycles. A read returns one refresh, and the bits of one register always come
+from the same refresh. A value split over two registers (PLANES, LAST_OBJECTS) is read in two frames and
+can come from two refreshes.
 
 After a core reset the core waits 31 ``clk`` cycles before its first refresh, so that the node never copies
 a word that is changing. Until that refresh the node keeps the last word it copied before the reset. A ring
