@@ -228,9 +228,10 @@ BIST_PASS_LINE            k     ``u_front.u_line_memory.g_macro[k].u_ram``    LM
 ========================= ===== ============================================= ==================
 
 A pass bit of 1 means that the macro passed March C-. The bits are valid while done is 1 and clear when the
-core takes the next request. The test leaves the ring registers, the counters and the plane number as they
-were, and the label table is initialised again before done. The testbench reads 14 pass bits on fault-free
-models. A failing macro cannot be provoked from the ports, so the fail path has not been simulated.
+core takes the next request or is reset. The test leaves the ring registers, the counters and the plane
+number as they were, and the label table is initialised again before done. The testbench reads 14 pass
+bits on fault-free models. A failing macro cannot be provoked from the ports, so the fail path has not been
+simulated.
 
 Block abstract
 --------------

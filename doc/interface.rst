@@ -271,13 +271,14 @@ action and that a write with bit 0 clear has no effect. The default geometry is 
      - 0x00
      - Read: [0] requested, from the write until the grant. [1] running, from the grant until done.
        [2] done. [3] a macro failed, valid with done.
-     - A write requests BIST, and bits 2 and 3 read 0 from the write until the next done.
+     - A write requests BIST, and bits 2 and 3 read 0 from the write until the next done. Bits 1 to 3
+       are cleared by a core reset.
    * - 0x11
      - BIST_PASS_TABLE
      - RO
      - 0x00
      - Bit k: table bank TBk passed, valid with done
-     - None. Cleared in the core when it takes a request.
+     - None. Cleared by a core reset and in the core when it takes a request.
    * - 0x12
      - BIST_PASS_LINE
      - RO
