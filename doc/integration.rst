@@ -101,14 +101,15 @@ cells and nets and 10% on the SRAM instances.
 passes a two-flop synchronizer, and every word passes as held data under a request and acknowledge, so the
 crossings need no timing relation in normal operation. Two cases rely on the ratio of the periods. After a
 core reset the status crossing waits 31 ``clk`` cycles, which must outlast three ``ring_clk`` cycles. A
-ring reset drops the geometry request without a handshake, and the held word can change one ``ring_clk``
-cycle later, which must outlast three ``clk`` cycles. The ``ring_clk`` period must therefore lie between 3
-and 10 ``clk`` periods (about 89 to 297 MHz with ``clk`` at 891 MHz). The nominal ratio is 4.46. The
-testbench sets the ``ring_clk`` period with ``+ring_period_ns`` (5.0 ns by default) and fails outside
-this range. Two of its runs repeat ``registers`` and ``commit_overlap`` at 3.478 ns and 11.108 ns (3.1
-and 9.9 ``clk`` periods), which covers commits, status reads and core resets during and around geometry
-transfers at both ends. All other runs, ``core_reset`` and ``ring_reset`` included, use the nominal
-clocks.
+ring reset drops the geometry request without a handshake. The core can still take the held word at up to
+the third ``clk`` edge after the drop, which comes less than three ``clk`` periods later, and the word can
+change one ``ring_clk`` cycle after the drop, so that cycle must last at least three ``clk`` periods. The
+``ring_clk`` period must therefore be from 3 to 10 ``clk`` periods, both included (about 89 to 297 MHz
+with ``clk`` at 891 MHz). The nominal ratio is 4.46. The testbench sets the ``ring_clk`` period with
+``+ring_period_ns`` (5.0 ns by default) and fails outside this range. Two of its runs repeat ``registers``
+and ``commit_overlap`` at 3.478 ns and 11.108 ns (3.1 and 9.9 ``clk`` periods), which covers commits,
+status reads and core resets during and around geometry transfers at both ends. All other runs,
+``core_reset`` and ``ring_reset`` included, use the nominal clocks.
 
 In ``shift`` both clocks run at 100 MHz. Chain 15 holds all ``ring_clk`` flops and no chain mixes the two
 clocks, so the phase between them does not matter for shifting. The shift simulation drives both clocks
