@@ -626,6 +626,10 @@ five cycles. A plane with no stalls and nothing queued at its end therefore take
 64,800 / 69,609 = 0.931 words per cycle or better, which leaves 4,809 cycles a plane for stalls and resolve
 together.
 
+The rate depends on the content. A word waits one cycle for each fold and four to five cycles for each merge
+pair at the union engine, so a checkerboard, with 16 folds and about 15 pairs a word, takes about 93 cycles
+a word (6.0 million cycles for a 1920 x 1080 plane).
+
 The sustained run of the testbench measures words accepted over cycles from the first beat to the last
 end-of-plane record, on four 1920 x 1080 synthetic road-scene planes of up to 2,000 objects, and prints
 ``FIGURE words_per_cycle``. The acceptance bar is 0.9, and at 0.9 a frame takes about 5.2 ms.
