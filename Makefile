@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/ccl.toml
 
-.PHONY: all cases model-test model bench early signoff own-checks floorplan-final sram-slack views handoff \
+.PHONY: all cases model-test model bench early signoff own-checks floorplan-final sram-slack reset-assertion views handoff \
 	handoff-views handoff-check handoff-check-bad ci clean
 
 all: signoff
@@ -55,7 +55,7 @@ SRAM_SPEF ?= build/signoff/ccl/parasitics/SS.spef
 
 own-checks:
 	@status=0; failed=""; \
-	for check in xprop-netlist floorplan-final sram-slack scan-shift; do \
+	for check in xprop-netlist floorplan-final sram-slack reset-assertion scan-shift; do \
 	  $(MAKE) --no-print-directory $$check NETLIST=build/ccl/1_2_yosys.v SCAN_ODB=$(FINAL_ODB) \
 	    SCAN_CHAINS=build/ccl/scan_chains.txt || { status=1; failed="$$failed $$check"; }; \
 	done; \
@@ -68,6 +68,14 @@ floorplan-final:
 sram-slack:
 	CCL_ODB=$(FINAL_ODB) CCL_SDC=constraints/ccl_func.sdc CCL_SPEF=$(SRAM_SPEF) CCL_SRAM_TARGET=30 \
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 4 flow/lib/sram_slack.tcl
+
+# assertion of rst_n through the synchronizer's asynchronous set to the two
+# gated stream ports, against the reset's bound less the port budget
+RESET_MARGIN ?= 0
+
+reset-assertion:
+	CCL_ODB=$(FINAL_ODB) CCL_SDC=constraints/ccl_func.sdc CCL_SPEF=$(SRAM_SPEF) CCL_RESET_MARGIN=$(RESET_MARGIN) \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 4 flow/lib/reset_assertion.tcl
 
 # committed views, renewed from the flow and compared by signoff ([[rebuilt]])
 views: place
