@@ -109,6 +109,10 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]
 set ring_reference [at_mean_arrival ring_clk]
 
+# s_mask_tready and m_desc_tvalid are each a flop ANDed with the inverted
+# synchronized core reset. The path from the synchronizer's output flop through
+# the gate is a clk path like the flop's own and keeps the port's budget below.
+
 # mask stream, west edge
 set_input_delay {*}$core_reference -max 730 $mask_inputs
 set_input_delay {*}$core_reference -min 0 $mask_inputs
@@ -162,7 +166,12 @@ set_input_delay -clock clk 0 [ccl_ports rst_n]
 set_input_delay -clock ring_clk 0 [ccl_ports ring_rst_n]
 
 # The resets are asynchronous and reach only the reset synchronizers, so their
-# assertion is bounded to one core period and has no hold check.
+# assertion is bounded to one core period and has no hold check. The core
+# synchronizer's asynchronous set also takes s_mask_tready and m_desc_tvalid low
+# through their reset gates, so that no transfer is made at the first clk edge
+# after rst_n falls. For those two ports this bound less the port's output budget
+# is the time the block may take from rst_n to the port. The sign-off timer does
+# not trace asynchronous set arcs, so 'make reset-assertion' times these two paths.
 set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

@@ -567,7 +567,8 @@ the pixel in its last column and line, whose records must match.
      - None
    * - Status read while the ring is in reset
      - No frame can be accepted, because ``ring_in_ready`` is low. After release the status registers read
-       their reset values until the first refresh, which normally arrives within a few ``ring_clk`` cycles.
+       their reset values until the first refresh, which arrives within 10 ``ring_clk`` and 8 ``clk`` cycles of
+       the synchronized release.
        A read in the first frame after release may return either (order free).
      - ``ring_reset`` (``ring_in_ready`` low during reset). None reads status in the first frame after
        release.
