@@ -102,6 +102,16 @@ module ccl_resolve (
     end
   end
 
+  // reads in flight, cleared whenever the walk is idle: a clear that kept the count
+  // while idle was built by synthesis from the count's own feedback, which a
+  // four-state netlist simulation cannot resolve
+  always_ff @(posedge clk) begin
+    if (reset || !active)
+      in_flight <= 3'd0;
+    else
+      in_flight <= in_flight + {2'd0, walk_valid && walk_ready} - {2'd0, step};
+  end
+
   // read issue
   assign walk_valid = active && issue_left && (in_flight < 3'd4) && !fold_blocks_issue;
   assign walk_label = issue_label;
@@ -180,10 +190,9 @@ module ccl_resolve (
       active <= 1'b0;
       done <= 1'b0;
       carry_valid <= 1'b0;
-      // the counts are reset as well, because synthesis can build their clear at walk
-      // start from their own feedback, which a four-state netlist simulation cannot resolve
+      // the object count is reset as well, because synthesis can build its clear at walk
+      // start from its own feedback, which a four-state netlist simulation cannot resolve
       objects <= 12'd0;
-      in_flight <= 3'd0;
     end else begin
       done <= 1'b0;
       if (!active) begin
@@ -193,7 +202,6 @@ module ccl_resolve (
           issue_label <= 11'(labels_used - 12'd1);
           cursor_left <= (labels_used != 12'd0);
           cursor_label <= 11'(labels_used - 12'd1);
-          in_flight <= 3'd0;
           objects <= 12'd0;
           carry_valid <= 1'b0;
           window <= {3{EMPTY_STATS}};
@@ -203,7 +211,6 @@ module ccl_resolve (
           issue_label <= issue_label - 11'd1;
           issue_left <= (issue_label != 11'd0);
         end
-        in_flight <= in_flight + {2'd0, walk_valid && walk_ready} - {2'd0, step};
         if (step) begin
           cursor_label <= cursor_label - 11'd1;
           cursor_left <= (cursor_label != 11'd0);
