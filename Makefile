@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/ccl.toml
 
-.PHONY: all cases model-test model bench early signoff own-checks floorplan-final sram-slack reset-assertion views handoff \
+.PHONY: all cases model-test model bench early signoff own-checks floorplan-final sram-slack reset-assertion scan-enable-timing views handoff \
 	handoff-views handoff-check handoff-check-bad ci clean
 
 all: signoff
@@ -76,6 +76,17 @@ RESET_MARGIN ?= 0
 reset-assertion:
 	CCL_ODB=$(FINAL_ODB) CCL_SDC=constraints/ccl_func.sdc CCL_SPEF=$(SRAM_SPEF) CCL_RESET_MARGIN=$(RESET_MARGIN) \
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 4 flow/lib/reset_assertion.tcl
+
+# report of scan_en in the shift mode for the pattern procedure (no verdict):
+# settling time before a clk edge at the slow corner, earliest change after it
+# at the fast corner, on sign-off's parasitics
+scan-enable-timing:
+	@set -o pipefail; for corner in SS FF; do \
+	  CCL_CORNER=$$corner CCL_ODB=$(FINAL_ODB) CCL_SDC=constraints/ccl_shift.sdc \
+	    CCL_SPEF_DIR=$(dir $(SRAM_SPEF)) CCL_SCRATCH=build/scan_enable FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads 4 flow/lib/scan_enable_timing.tcl | grep '^scan_enable_timing' \
+	    || exit 1; \
+	done
 
 # committed views, renewed from the flow and compared by signoff ([[rebuilt]])
 views: place
