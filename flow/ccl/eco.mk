@@ -6,7 +6,7 @@ CCL_ECO_GDS = $(CCL_ECO)/6_final.gds
 CCL_ECO_MODES = func shift bist
 CCL_ECO_INPUTS = $(CCL_COMMON) flow/ccl/eco.mk flow/ccl/eco.tcl flow/ccl/eco_route.tcl flow/ccl/eco_finish.tcl \
 	flow/lib/def_wires.py flow/ccl/route.mk flow/ccl/global_route.tcl flow/ccl/sram_margin.sdc flow/lib/corner_views.tcl \
-	flow/lib/wire_rc.tcl flow/lib/vt_swap.tcl $(foreach mode,$(CCL_ECO_MODES),constraints/ccl_$(mode).sdc) constraints/ccl.sdc
+	flow/lib/wire_rc.tcl flow/lib/vt_swap.tcl flow/lib/clock_slew.tcl $(foreach mode,$(CCL_ECO_MODES),constraints/ccl_$(mode).sdc) constraints/ccl.sdc
 
 # Setup is repaired to this margin in ps at the slow corner, and hold at both
 # corners. Every unchanged net is timed on sign-off's own extraction, so only
@@ -34,9 +34,16 @@ CCL_ECO_ROUTE_ITERATIONS ?= 5
 # the flow's own margin is 30% (config.mk).
 CCL_ECO_SLEW_MARGIN ?= 30
 
+# Register clock pins are held to this slew in ps at the typical corner, where
+# sign-off's clock check allows 60 ps on ASAP7. On R7 two collar flops read
+# 61.2 ps behind a clock buffer 28 um away, whose own output slew was 21.5 ps.
+CCL_ECO_CLOCK_SLEW ?= 54
+CCL_ECO_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_L
+
 CCL_ECO_RUN = run RUN_SCRIPT=$(CURDIR)/flow/ccl/eco.tcl RUN_LOG_NAME_STEM=6_eco LOG_DIR=$(CCL_ECO_OUT)/logs \
 	CCL_ECO_ODB=$(CCL_OUT)/6_final.odb CCL_ECO_SPEF=$(CCL_ECO_OUT)/parasitics CCL_ECO_OUT=$(CCL_ECO_OUT) \
-	CCL_ECO_SETUP_MARGIN=$(CCL_ECO_SETUP_MARGIN) CCL_ECO_HOLD_MARGIN=$(CCL_ECO_HOLD_MARGIN) CCL_ECO_SLEW_MARGIN=$(CCL_ECO_SLEW_MARGIN) CCL_ECO_VT_SWAPS=$(CCL_ECO_VT_SWAPS) CCL_ECO_MODES="$(CCL_ECO_MODES)"
+	CCL_ECO_SETUP_MARGIN=$(CCL_ECO_SETUP_MARGIN) CCL_ECO_HOLD_MARGIN=$(CCL_ECO_HOLD_MARGIN) CCL_ECO_SLEW_MARGIN=$(CCL_ECO_SLEW_MARGIN) CCL_ECO_VT_SWAPS=$(CCL_ECO_VT_SWAPS) CCL_ECO_MODES="$(CCL_ECO_MODES)" \
+	CCL_ECO_CLOCK_SLEW=$(CCL_ECO_CLOCK_SLEW) CCL_ECO_CLOCK_BUFFER=$(CCL_ECO_CLOCK_BUFFER)
 CCL_ECO_ROUTE_RUN = run RUN_SCRIPT=$(CURDIR)/flow/ccl/eco_route.tcl LOG_DIR=$(CCL_ECO_OUT)/logs CCL_ECO_OUT=$(CCL_ECO_OUT) \
 	CCL_ECO_ROUTE_ITERATIONS=$(CCL_ECO_ROUTE_ITERATIONS)
 CCL_ECO_FINISH_RUN = run RUN_SCRIPT=$(CURDIR)/flow/ccl/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish \
@@ -49,18 +56,24 @@ CCL_ECO_GDS_RUN = do-gds RESULTS_DIR=$(CCL_ECO_OUT) OBJECTS_DIR=$(CCL_ECO_OUT)/o
 eco: $(CCL_ECO_ODB) $(CCL_ECO_GDS)
 
 # parasitics of the routed database, extracted by sign-off itself
-$(CCL_ECO)/parasitics/SS.spef $(CCL_ECO)/parasitics/FF.spef &: $(CCL_BUILD)/6_final.odb $(CCL_BUILD)/6_final.gds
+$(CCL_ECO)/parasitics/SS.spef $(CCL_ECO)/parasitics/TT.spef $(CCL_ECO)/parasitics/FF.spef &: $(CCL_BUILD)/6_final.odb $(CCL_BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/ccl.toml --only parasitics -D final=$(CCL_BUILD)/6_final --out $(CCL_ECO)/signoff \
 	  -j $(CCL_THREADS)
 	@mkdir -p $(CCL_ECO)/parasitics
-	cp $(CCL_ECO)/signoff/parasitics/SS.spef $(CCL_ECO)/signoff/parasitics/FF.spef $(CCL_ECO)/parasitics/
+	cp $(CCL_ECO)/signoff/parasitics/SS.spef $(CCL_ECO)/signoff/parasitics/TT.spef $(CCL_ECO)/signoff/parasitics/FF.spef \
+	  $(CCL_ECO)/parasitics/
 
 # setup and hold repair, legalization of the changed cells and global route of
 # their nets, then detailed route and fill
 $(CCL_STAMPS)/eco.sum: $(CCL_BUILD)/6_final.odb $(CCL_ECO)/parasitics/SS.spef $(CCL_ECO_INPUTS) FORCE
-	$(call ccl_stamp,,,$(CCL_BUILD)/6_final.odb $(CCL_ECO)/parasitics/FF.spef)
+	$(call ccl_stamp,,,$(CCL_BUILD)/6_final.odb $(CCL_ECO)/parasitics/FF.spef $(CCL_ECO)/parasitics/TT.spef)
 
 $(CCL_ECO)/6_eco_grt.odb: $(CCL_STAMPS)/eco.sum
+	@set -o pipefail; mkdir -p $(CCL_ECO_OUT); \
+	CCL_ODB=$(CCL_BUILD)/6_final.odb CCL_SDC=constraints/ccl_func.sdc CCL_SPEF=$(CCL_ECO)/parasitics/TT.spef \
+	  CCL_CORNER=TT CCL_CLOCK_SLEW=$(CCL_ECO_CLOCK_SLEW) CCL_CLOCK_SLEW_OUT=$(CCL_ECO_OUT)/clock_slew.txt \
+	  CCL_SCRATCH=$(CCL_ECO_OUT)/liberty_TT FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_splash -threads $(CCL_THREADS) flow/lib/clock_slew.tcl | grep '^clock_slew'
 	$(call ccl_orfs,eco,$(CCL_ECO_RUN))
 
 # The nets without wires are routed window by window, each window in a session

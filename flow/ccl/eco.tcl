@@ -121,6 +121,48 @@ if {$violations > 0} {
   repair_design -slew_margin $::env(CCL_ECO_SLEW_MARGIN) -cap_margin $::env(CCL_ECO_SLEW_MARGIN) -verbose
   ccl_eco_slack electrical
 }
+# Clock slew at the registers' clock pins, which sign-off judges at the typical
+# corner. The tree can leave a few sinks so far from their buffer that the
+# wire alone breaks the limit; flow/lib/clock_slew.tcl lists those over the
+# stage's bound on sign-off's typical extraction (clock_slew.txt). The listed
+# sinks of one net get a buffer of their own at their centre, which the net
+# then drives in their place.
+set clock_sinks {}
+set input [open $block_out/clock_slew.txt]
+foreach line [split [read $input] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign [split $line "\t"] net name
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: clock pin $name of clock_slew.txt not found"
+  }
+  dict lappend clock_sinks $net $pin
+}
+close $input
+set clock_buffers 0
+set units [$block getDbUnitsPerMicron]
+dict for {net pins} $clock_sinks {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set location [list [expr {$x / [llength $pins] / $units}] [expr {$y / [llength $pins] / $units}]]
+  insert_buffer -buffer_cell $::env(CCL_ECO_CLOCK_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] \
+    -load_pins $pins -location $location \
+    -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
+  puts "eco: clock buffer eco_clock_buffer_$clock_buffers at $location on $net for [llength $pins] sinks"
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers for slew"
+if {$clock_buffers > 0} {
+  ccl_eco_slack clock
+}
+
 if {[ccl_eco_setup_wns] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -skip_last_gasp -verbose
   ccl_eco_slack sized
