@@ -14,7 +14,8 @@ import tempfile
 CORNERS = {"SS": 0.63, "TT": 0.70, "FF": 0.77}
 MODES = {
     "func": {"clk": 1122.0, "ring_clk": 5000.0, "test_mode": 0, "scan_en": 0},
-    "shift": {"clk": 10000.0, "ring_clk": 10000.0, "test_mode": 1, "scan_en": 1},
+    # in shift, scan_en is timed as an input on clk (budget in ps) and held by no case analysis
+    "shift": {"clk": 10000.0, "ring_clk": 10000.0, "test_mode": 1, "scan_en": ("clk", 3000.0)},
     "bist": {"clk": 1122.0, "ring_clk": 5000.0, "test_mode": 0, "scan_en": 0},
 }
 CLOCKS = ("clk", "ring_clk")
@@ -363,8 +364,16 @@ def check_sdc(mode, text, ports):
               f"expected {expected[clock]:.0f} ps")
     for port in STATIC:
         match = re.search(r"set_case_analysis\s+(\d)\s+\[get_ports\s+\{" + port + r"\}\]", text)
-        check(match and int(match.group(1)) == expected[port],
-              f"{label}: {port} held at {match.group(1) if match else 'nothing'}, expected {expected[port]}")
+        if isinstance(expected[port], tuple):
+            clock, budget = expected[port]
+            delay = re.search(r"set_input_delay\s+([\d.]+)\s+-clock\s+\[get_clocks\s+\{" + clock
+                              + r"\}\]\s+-max\s.*\[get_ports\s+\{" + port + r"\}\]", text)
+            check(not match and delay and abs(float(delay.group(1)) - budget) < 0.01,
+                  f"{label}: {port} held at {match.group(1) if match else 'nothing'}, timed on {clock} with "
+                  f"{delay.group(1) if delay else 'no'} ps, expected free and {budget:.0f} ps")
+        else:
+            check(match and int(match.group(1)) == expected[port],
+                  f"{label}: {port} held at {match.group(1) if match else 'nothing'}, expected {expected[port]}")
     check(re.search(r"set_clock_uncertainty\s+-setup\s+34\.0+\s+clk\b", text)
           and re.search(r"set_clock_uncertainty\s+-hold\s+10\.0+\s+clk\b", text),
           f"{label}: clock uncertainty 34 ps setup and 10 ps hold")
