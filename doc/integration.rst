@@ -9,11 +9,10 @@ two resets and one supply pair from the SoC. What the block does at its ports an
 Mafikeng-CCL interface description. The figures that depend on the layout are collected under Block
 abstract.
 
-Release 1.1 is commit a098da5. Its ``make signoff`` from an empty build folder (run R6) and the release
-run on that build give SIGNOFF PASS. R6's databases equal those of run E4 bit for bit, so the figures of
-the block abstract, which come from E4's sign-off run and from the hand-off views written from its
-database, are also R6's. The hand-off views written from R6 pass the hand-off check. Figures elsewhere
-name their run.
+Release 1.2 is commit 9f3e6c0. Run R7 built its layout from an empty build folder, its ``make signoff``
+gives SIGNOFF PASS, and the release run on that build gives SIGNOFF PASS. The figures of the block abstract
+come from R7's sign-off run and from the hand-off views written from the ECO stage's database that it
+signed off, and those views pass the hand-off check. Figures elsewhere name their run.
 
 Deliverables
 ------------
@@ -142,6 +141,12 @@ Reset           Effect                                                         P
 ``s_mask_tready`` and ``m_desc_tvalid`` are each a flop ANDed with the synchronized core reset, and
 ``ring_in_ready`` and ``ring_out_valid`` each a flop ANDed with the synchronized ring reset. Each of them
 falls as soon as its reset pin is asserted, so no transfer is made at the first edge after the assertion.
+At the slow corner on run R7's extracted parasitics, ``s_mask_tready`` falls at most 319.1 ps and
+``m_desc_tvalid`` at most 295.8 ps after ``rst_n`` (``make reset-assertion``). An assertion less than
+1,049 ps (``s_mask_tready``, with its 730 ps budget) or 746 ps (``m_desc_tvalid``, 450 ps) before a ``clk``
+edge at the block's registers can still show the port high to the neighbour at that edge, while the
+block's side of the transfer is cleared by the reset at that edge. The SoC must therefore reset the source
+and the consumer with the block, or discard a transfer at the first edge after the assertion.
 The ring finds its frame boundaries by counting bytes, so all nodes of one register ring must share one ring
 reset. The outcome of each reset at every port, and of a reset that meets a transfer, is given in the
 interface description (sections Resets and Concurrent requests).
@@ -204,8 +209,30 @@ collar clock gates without passing a flop, which keeps every flop clocked during
 capture the collar multiplexers follow the scanned value of their enable flop. The shift simulation
 (``make scan-shift``) holds every functional input at 0 and ``rst_n`` and ``ring_rst_n`` high, except for
 one short pulse on each, which must set the synchronizer flops at their listed chain positions. It passed
-on all 16 chains of E4's routed netlist (and of R4's). No pattern set has been generated, and capture has not
-been simulated. ``test_mode`` and ``scan_en`` must be held at 0 outside test.
+on all 16 chains of R7's routed netlist (and of R4's and E4's). No pattern set has been generated, and
+capture has not been simulated. ``test_mode`` and ``scan_en`` must be held at 0 outside test.
+
+``scan_en`` reaches the scan enable pin of every scan flop and the scan multiplexers of the reset
+synchronizers, through a buffer tree of its own. The ``shift`` mode times it as an input on ``clk`` with a
+budget of 3,000 ps and a minimum of 0, and sign-off passes it at every corner. For the pattern procedure,
+``make scan-enable-timing`` gives these bounds on run R7's extracted parasitics (the pin to the farthest
+scan enable takes 5,172 ps at the slow corner):
+
+=========================== =================================== ============================================
+Bound                       Figure                              Worst path
+=========================== =================================== ============================================
+Latest change before the    4,927 ps before the edge at the     To a scan enable pin in the ingress, setup
+``clk`` edge that is to     pin (slow corner)                   slack +1,698.4 ps
+take it
+Earliest change after the   55 ps before that edge, so any      To a scan enable pin in the ingress, hold
+edge before it              time from the edge on (fast         slack +260.7 ps
+                            corner)
+=========================== =================================== ============================================
+
+A change of ``scan_en`` between shift and capture must therefore come at or after one ``clk`` edge at the
+pin and at least 4,927 ps before the edge that is to take it, which at the 100 MHz shift clock is within the
+first 5.07 ns of the cycle. The bound holds for the chain 15 flops on ``ring_clk`` as well, when both clocks
+come from one source as in the shift simulation (3,092 ps before a ``ring_clk`` edge).
 
 Memory BIST
 -----------
@@ -237,9 +264,9 @@ simulated.
 Block abstract
 --------------
 
-The figures of this section come from run E4 (commit 8b3956e with the RTL of e376270, run record Slew
-closure run), its sign-off run, which gives SIGNOFF PASS, and the hand-off views written from the ECO
-stage's database that it signed off.
+The figures of this section come from run R7 (commit a504e60 with the RTL of 7117c17, run record Gated
+stream ports and timed scan enable), its sign-off run, which gives SIGNOFF PASS, and the hand-off views
+written from the ECO stage's database that it signed off.
 
 Outline
 ~~~~~~~
@@ -249,7 +276,7 @@ Item              Value
 ================= ======================================================================================
 Die               313.20 x 158.76 um (49,724 um2), origin (0, 0)
 Core              308.88 x 154.44 um, origin (2.16, 2.16)
-Utilization       53.0% of the core, routed
+Utilization       53.2% of the core, routed
 Obstructions      M1 to M7 over the whole outline, cut back by one track pitch around each pin shape on
                   its layer, and the Vt implant layers over the whole outline
 Free layers       M8 and M9 over the whole block
@@ -260,16 +287,16 @@ Pins
 
 Every signal pin lies on the die edge of its port group and is 0.084 um deep and 0.024 um wide, at
 least 0.096 um from the next. The flow places each group within a span of its edge, counted from the core
-origin. The table is generated from E4's LEF abstract by ``scripts/check_handoff.py --pin-table``, apart
+origin. The table is generated from R7's LEF abstract by ``scripts/check_handoff.py --pin-table``, apart
 from the span column, which is the floorplan setting.
 
 =========== ============================================ ===== ====== ============= =======================
-Edge        Ports                                        Pins  Layer  Span (core)   E4 pins (die)
+Edge        Ports                                        Pins  Layer  Span (core)   R7 pins (die)
 =========== ============================================ ===== ====== ============= =======================
-West        ``s_mask_tdata[63:0]``, ``s_mask_tlast``,    68    M4     4 to 128 um   y 28.70 to 104.18 um
+West        ``s_mask_tdata[63:0]``, ``s_mask_tlast``,    68    M4     4 to 128 um   y 6.24 to 83.93 um  
             ``s_mask_tready``, ``s_mask_tuser``,
             ``s_mask_tvalid``
-East        ``m_desc_tdata[127:0]``, ``m_desc_tlast``,   131   M4     92 to 150 um  y 94.18 to 137.11 um
+East        ``m_desc_tdata[127:0]``, ``m_desc_tlast``,   131   M4     92 to 150 um  y 94.18 to 136.15 um
             ``m_desc_tready``, ``m_desc_tvalid``
 South       ``ring_clk``, ``ring_in_data[7:0]``,         22    M5     4 to 126 um   x 126.05 to 128.09 um
             ``ring_in_ready``, ``ring_in_valid``,
@@ -304,23 +331,24 @@ Clock latency and skew
 
 Latency is the mean clock arrival at the registers, with the SDC's driving cell on the clock pin, and it
 is the reference of the port budgets. The port register spread is the largest distance of a register
-behind a port from that mean. The figures come from E4's sign-off run (``func`` mode, extracted), apart
+behind a port from that mean. The figures come from R7's sign-off run (``func`` mode, extracted), apart
 from the tree latency of the Liberty models, which runs from the clock pin, without a driving cell, to the
 earliest and the latest register.
 
 ================================================ ============== ============== ==============
 Figure                                           SS             TT             FF
 ================================================ ============== ============== ==============
-``clk`` latency                                  349.0 ps       266.5 ps       219.8 ps
-``ring_clk`` latency                             117.7 ps       89.3 ps        73.7 ps
-``clk`` port register spread (limit 56.1 ps)     13.1 ps        10.6 ps        9.5 ps
-``ring_clk`` port register spread (limit 250 ps) 6.4 ps         5.4 ps         5.0 ps
-``clk`` tree latency in the model, rising        238 to 405 ps  186 to 323 ps  157 to 276 ps
-``ring_clk`` tree latency in the model, rising   95 to 112 ps   75 to 89 ps    63 to 76 ps
+``clk`` latency                                  349.7 ps       267.3 ps       220.6 ps
+``ring_clk`` latency                             116.1 ps       88.1 ps        72.7 ps
+``clk`` port register spread (limit 56.1 ps)     17.4 ps        14.0 ps        13.1 ps
+``ring_clk`` port register spread (limit 250 ps) 8.6 ps         7.2 ps         6.6 ps
+``clk`` tree latency in the model, rising        262 to 395 ps  206 to 310 ps  173 to 262 ps
+``ring_clk`` tree latency in the model, rising   92 to 112 ps   72 to 89 ps    60 to 76 ps
 ================================================ ============== ============== ==============
 
-The worst clock slew is 34.8 ps at the typical corner, and sign-off reports a clock skew
-(``clock_skew_ns``) of 96.2 ps. The clock pins carry no driving cell in the models, so the SoC's tree
+The worst clock slew at a register is 31.6 ps at the typical corner, and sign-off reports a clock skew
+(``clock_skew_ns``) of 84.5 ps. In ``shift`` the spread of the scan port registers, every chain's flops
+among them, is 48.7 ps at the slow corner against 500 ps. The clock pins carry no driving cell in the models, so the SoC's tree
 must allow for the model's latency from its own driver onwards.
 
 Port budgets
@@ -347,31 +375,33 @@ Ports                                  Clock        ``func``      ``bist``      
 The scan budgets, that of ``scan_en`` included, are 30% of the period of their clock. The resets reach only
 the reset synchronizers and have no hold check.
 
-Sign-off's slack of E4, with every port budget above applied except that of ``scan_en``, which E4's
-``shift`` mode held at 1 by case analysis:
+Sign-off's slack of R7, with every port budget above applied:
 
 ================================== ======================== ======================== ======================
 Figure                             ``func``                 ``bist``                 ``shift``
 ================================== ======================== ======================== ======================
-Setup, slow corner                 +20.2 ps                 +20.2 ps                 +6,696.7 ps
-Hold, worst corner (fast)          +2.5 ps                  +2.5 ps                  +2.5 ps
-Output setup, slow corner          +134.9 ps                +134.9 ps                +6,698.5 ps
-                                   (``s_mask_tready``)      (``s_mask_tready``)      (``scan_out[3]``)
-Output hold, fast corner           +41.5 ps                 +41.5 ps                 +41.5 ps
-                                   (``m_desc_tdata[48]``)   (``m_desc_tdata[48]``)   (``m_desc_tdata[48]``)
-Reset recovery, slow corner        +1,094 ps                +1,094 ps                +9,972 ps
-                                   (``ring_rst_n``)         (``ring_rst_n``)         (``ring_rst_n``)
+Setup, slow corner                 +28.8 ps                 +28.8 ps                 +1,698.4 ps
+                                                                                     (``scan_en``)
+Hold, worst corner (fast)          +2.1 ps                  +2.1 ps                  +2.1 ps
+Output setup, slow corner          +80.7 ps                 +80.7 ps                 +6,735.4 ps
+                                   (``s_mask_tready``)      (``s_mask_tready``)      (``scan_out[13]``)
+Output hold, fast corner           +41.9 ps                 +41.9 ps                 +41.9 ps
+                                   (``m_desc_tdata[101]``)  (``m_desc_tdata[101]``)  (``m_desc_tdata[101]``)
+Reset recovery, slow corner        +1,090 ps                +1,090 ps                +9,968 ps
+                                   (``rst_n``)              (``rst_n``)              (``rst_n``)
 ================================== ======================== ======================== ======================
 
-The worst setup path at the slow corner runs inside the PE row, into its segmented bus. The worst hold
-path at the fast corner is a scan path from the union engine into table bank 4's compare register. The
-worst input path at the typical and fast corners runs from ``s_mask_tdata[49]`` into the ingress (+186.8 ps
-and +229.6 ps).
+The worst setup path at the slow corner in ``func`` runs inside the PE row, into its segmented bus. In
+``shift`` it is ``scan_en`` to a scan enable pin in the ingress (section Scan). The worst output setup in
+``func`` and ``bist`` is the path from the core reset synchronizer through the gate of ``s_mask_tready``.
+The worst hold path at the fast corner runs from a collar flop of line memory macro LM4 into its read
+address. The worst input path at the typical and fast corners runs from ``s_mask_tdata[35]`` into the
+ingress (+181.0 ps and +227.9 ps).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The power comes from sign-off's power run on E4's routed netlist with extracted parasitics at the typical
+The power comes from sign-off's power run on R7's routed netlist with extracted parasitics at the typical
 corner, using the switching activity of the sustained workload run of the testbench (317 us of
 simulated time). The SRAM power is what the kit's typical-only views state, so every power and IR-drop
 figure is an estimate. Power at the slow and fast corners has not been run.
@@ -379,7 +409,7 @@ figure is an estimate. Power at the slow and fast corners has not been run.
 =================================== ============================================
 Figure                              Value
 =================================== ============================================
-Total power, workload, typical      136.2 mW (43.2 uJ over the run)
+Total power, workload, typical      136.1 mW
 SRAM macros                         109.8 mW
 Clock network                       11.7 mW
 Sequential cells                    11.5 mW
@@ -414,23 +444,27 @@ Pins                  Edge    Use
 ``scan_out[15]``
 ===================== ======= ============================================================================
 
-The chain list of E4 (``ccl_scan_chains.txt``) holds 10,525 flops in chains of 690, 689 and 189 flops.
-It belongs to E4's netlist and equals the committed ``views/scan_chains.txt``, which ``make views`` renews
+The chain list of R7 (``ccl_scan_chains.txt``) holds 10,525 flops in chains of 690, 689 and 189 flops.
+It belongs to R7's netlist and equals the committed ``views/scan_chains.txt``, which ``make views`` renews
 from the placement of the RTL being built.
 
 Open items
 ----------
 
-The following items are open. The block abstract above gives the figures of runs E4 and R6, and release
-1.1 (commit a098da5, run R6) is signed off.
+The following items are open. The block abstract above gives the figures of run R7, and release 1.2
+(commit 9f3e6c0, run R7) is signed off.
 
 * The sustained throughput of 0.9203 words per cycle meets the acceptance bar of 0.9 but not the 0.931 that
   64 planes in 5 ms need. Words wait for fold credits and, in bursts of pairs, for merge credits.
-* The cell count (94,001 synthesized) is about twice the planned 50,000. The function is unchanged.
+* The cell count (95,139 synthesized) is about twice the planned 50,000. The function is unchanged.
 * The GDS holds filler and decap cells but no metal fill, which the SoC's fill must supply.
 * The line memory BIST mutant survives in the mutant run. Its proof at the BIST controller and collar
-  closes; that no plane reads the words it leaves rests on argument. The other survivors are caught by a
-  test or proved equivalent at the ports.
+  closes; that no plane reads the words it leaves rests on argument. R7's draw also leaves a stuck bit of
+  a PE's key compare, whose equivalence at the ports rests on argument, and a collar clock gate and the
+  ingress start flag, which are proved equivalent at the ports.
+* The sign-off command does not time ``rst_n`` through the reset synchronizer's asynchronous set, so the
+  fall of ``s_mask_tready`` and ``m_desc_tvalid`` after the assertion is timed only by the project's
+  ``make reset-assertion``, at the slow corner.
 * Icarus does not compile the RTL as written, so the four-state reset run is made on the synthesized
   netlist.
 * Only ``registers`` and ``commit_overlap`` run at the ends of the clock ratio. Overlapping requests

@@ -32,6 +32,7 @@ E3    e376270    sign-off (ECO)  +2.1 ps    0          +1.1 ps    0        0    
 R5    e376270    sign-off        -5.4 ps    -5.4 ps    +2.5 ps    0        0     12,435 um2   slew_closure.rst
 E4    e376270    sign-off (ECO)  +20.2 ps   0          +2.5 ps    0        0     12,435 um2   slew_closure.rst
 R6    e376270    sign-off (ECO)  +20.2 ps   0          +2.5 ps    0        0     12,435 um2   clean_run.rst
+R7    7117c17    sign-off (ECO)  +28.8 ps   0          +2.1 ps    0        0     12,534 um2   reset_ports_run.rst
 ===== ========== =============== ========== ========== ========== ======== ===== ============ ===========
 
 The bench figures come from ``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants`` and
@@ -53,6 +54,11 @@ databases, with the ECO stage in it, and gives SIGNOFF PASS.
 
 R6 is ``make signoff`` from an empty build folder of a098da5 (release 1.1). Every database equals R5's, and
 the ECO stage's equals E4's, so its figures are E4's.
+
+R7 is the layout of the gated stream ports and of the constraints that time ``scan_en`` in ``shift``,
+from a build folder emptied before synthesis; its ``make signoff`` of a504e60, with the ECO stage's new
+clock buffer for two sinks over the clock slew limit, gives SIGNOFF PASS. Its ``shift`` setup slack
+(+1,698.4 ps) is that of ``scan_en``, which earlier runs did not time.
 
 The hand-off views written from R3's final database, the faults found in them and the check that holds
 them are recorded in ``handoff_views.rst``.
