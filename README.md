@@ -62,7 +62,7 @@ coverage and mutant run inside R7's sign-off.
 | four-state reset | no unknown control output after reset | passes on the synthesized netlist | R7 | a504e60 | met |
 | sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS: 29 checks pass; release run 30 | R7 | a504e60, 9f3e6c0 | met |
 | protocol model | no error, each model under 5 minutes | no error; 200 s and 140 s | `make model` | 68e2bce | met |
-| CI | about 20 minutes, every step passing | 8 of 8 steps passed in 1,526 s on the CI machine for a098da5 (`runs/ci_time.rst`); `.ci/run` with an empty home passed 8 of 8 in 769 s for 7117c17 on the machine of R7, which is faster; no CI-machine time for the current commit | `.ci/run` | 7117c17 | open |
+| CI | about 20 minutes, every step passing | 8 of 8 steps passed in 1,526 s on the CI machine for a098da5 (`runs/ci_time.rst`); `.ci/run` with an empty home passed 8 of 8 in 769 s for 7117c17 and 917 s for d3818de on the machine of R7, which is faster; no CI-machine time for the current commits | `.ci/run` | d3818de | open |
 
 ## Closed and open
 
@@ -100,8 +100,8 @@ Open:
   wait for fold credits (the fold FIFO drains one fold a cycle) and for merge credits behind the union
   engine. Three changes to the merge reservation gained little (`runs/rtl_rework.rst`).
 - CI took 23 to 25 minutes on the CI machine against an aim of 20, after three attempts
-  (`runs/ci_time.rst`). On the faster machine of R7 `.ci/run` took 769 s; the CI machine's time for the
-  current commit is not known.
+  (`runs/ci_time.rst`). On the faster machine of R7 `.ci/run` took 769 s and 917 s; the CI machine's
+  time for the current commits is not known.
 - `signoff/pending` row `reset_assertion` (tool): the sign-off timer does not trace asynchronous set arcs,
   so the assertion of `rst_n` through the synchronizer to the two gated ports is timed only by
   `make reset-assertion`, at the slow corner.
