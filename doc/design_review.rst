@@ -65,7 +65,8 @@ or fail.
        is initialised again, and raises done only then.
      - ``+test=bist`` (TUSER beats 0, 1, 3, 8, 14 and 20 cycles after the request and in the first cycle
        after done, a request while an end-of-plane record waits at a stalled port, 14 pass bits, the next
-       plane matches, done between 2,816 and 4,000 cycles, ``FIGURE bist_cycles``)
+       plane matches, done between 2,816 and 4,000 cycles, BIST_CONTROL bits 2 and 3 read 0 on every poll
+       before done, ``FIGURE bist_cycles``)
    * - R5
      - The height is changed from 1080 to 256 by two byte writes, and a plane start between them latches 312
        lines. After a core reset alone, a crossing based on a toggle leaves the core on the default geometry

@@ -853,6 +853,12 @@ module ccl_tb;
           ring_read(REG_BIST_CONTROL, control);
           if (control[1]) running_seen = 1;
           if (running_seen && control[2:0] == 3'b100) break;
+
+          // done and failed read 0 from the request until this test's done
+          if (control[3:2] != 2'b00) begin
+            fail($sformatf("BIST_CONTROL %h before this test's done, bits 2 and 3 must read 0", control));
+            break;
+          end
           polls++;
           if (polls >= 400) begin
             fail($sformatf("BIST not done after %0d polls, BIST_CONTROL %h", polls, control));

@@ -23,7 +23,8 @@ PASS: 29 checks pass in `func`, `shift` and `bist` at SS, TT and FF, and the pro
 --release` on R7's build at 9f3e6c0 gives SIGNOFF PASS with 30 checks, the lock and the
 record among them (`runs/excerpts/r7_release.txt`). R7 is the first layout in which `s_mask_tready` and
 `m_desc_tvalid` fall at the assertion of `rst_n`, and in which sign-off times `scan_en` (in `shift`).
-Commits after 9f3e6c0 change only documents and run records. Two targets of the specification stay open:
+Commits after 9f3e6c0 change documents, run records and one check of the bench's BIST run, which
+is not an input of the layout (`runs/bench.rst`, section BIST flags from the request to done). Two targets of the specification stay open:
 0.931 words per cycle for 64 planes in 5 ms (0.9203 measured), and CI at about 20 minutes on the CI machine
 (see Open). One item is open against the sign-off command itself (`signoff/pending`, row
 `reset_assertion`): it does not time `rst_n` through the reset synchronizer's asynchronous set, so
@@ -89,6 +90,12 @@ Closed with run R7 (commits fafa21c to 9f3e6c0, release 1.2):
   ends included.
 - The ECO stage is generic and runs in every `make signoff`; no script or patch in the tree belongs to an
   earlier layout alone.
+
+Closed after release 1.2: the BIST run fails any poll of BIST_CONTROL that reads bit 2 (done) or bit 3
+(failed) set between the request and the test's own done, as the interface requires. A `failed` or `done`
+flag set instead of cleared when the controller takes a request (`rtl/ccl_bist.sv` lines 128 and 127)
+passed every run before and now fails `+test=bist`. `signoff run --only lock,design,bench,coverage,mutants`
+with this bench passes with R7's figures.
 
 Closed with run R6 (commit a098da5, release 1.1) and earlier: the clean run from an empty build folder,
 slew repair with margins, the ECO stage in `make signoff`, and the line memory BIST mutant's proof at the
